@@ -1,0 +1,647 @@
+Alfonsino-WMV specification
+===========================
+
+Alfonsino-WMV is a warp mesh validator and fold detector for a head-up display.
+It sits beside the HUD warp engine, runs on the engine's clock and checks the
+engine's output as it streams past. For every 16x16-pixel output tile it checks
+the mesh record that the engine read from memory, and for a sample of the output
+pixels it recomputes the engine's result from that record and compares. A failed
+check pulses ``fault``. Enough failures in one frame raise ``freeze``, which tells
+the display to hold its last good frame.
+
+The block is one flat, logic-only SystemVerilog RTL (top module ``wmv``) with no
+macros, and all of its state is in flops. We harden the same RTL twice, on ASAP7
+at 1.06 GHz and on IHP SG13G2 at 175 MHz, with the same pipeline and the same
+latencies in cycles. The ports and registers, and every rule that can be seen at
+them, are given in the Alfonsino-WMV interface.
+
+
+Function
+--------
+
+The engine drives two streams, and neither is ever stalled. Each cycle can bring
+one record and one beat.
+
+* The record bus brings one mesh record per tile, ahead of the tile's pixels. A
+  record holds the source positions of the tile's four corners in signed 12.4
+  fixed point, the tile index and a CRC-32. We hold two records, the one in use by
+  the current tile (CURRENT) and the one waiting for its tile (NEXT).
+* The pixel tap brings four output pixels per beat. Each pixel comes with its
+  position in the tile, the engine's RGB 10:10:10 result, and the 2x2 source
+  pixels and the source address that the engine filtered.
+
+Every record is checked as it arrives. Its CRC must match, each edge of the mesh
+cell must fit signed 8.4, all four corner cross products must carry the
+programmed sign, and the cell area must lie inside a programmed window.
+
+From each beat the sampler picks one pixel for each shadow lane, and each lane
+checks its pixel against the CURRENT record. The lane interpolates the record's
+vertices to the pixel centre at 1/8 pixel, checks the source address, refilters
+the four source pixels with 1/8 weights and compares each channel with the
+engine's value within a programmed tolerance. With two lanes, half of all pixels
+are checked.
+
+Freeze control counts record faults, pixel faults and pixel checks per frame,
+keeps a log of the first fault, and drives ``fault`` and ``freeze``. Software
+reaches the configuration and status registers through a request/acknowledge port
+on ``cfg_clk``.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Unit
+     - Module
+     - Content
+   * - Top
+     - ``wmv``
+     - Unit instances, reset synchronizers, ``LANES`` lanes (planned 2)
+   * - Tap input
+     - ``wmv_tap_input``
+     - T1 registers of the four pixels
+   * - Record intake
+     - ``wmv_record_intake``
+     - R1 registers, NEXT and CURRENT slots, promotion, frame start, frame tag
+   * - CRC check
+     - ``wmv_crc_check``
+     - CRC-32 over the record, first half at R2, compare at R3
+   * - Fold check
+     - ``wmv_fold_check``
+     - Edge vectors, range check, eight 12x12 multipliers, sign and area window,
+       record event
+   * - Sampler
+     - ``wmv_sampler``
+     - 16-bit LFSR and the pixel select of each beat
+   * - Shadow lane
+     - ``wmv_lane``
+     - Interpolation, address check, refilter, channel compare, lane event (one
+       instance per lane, parameter ``LANE``)
+   * - Freeze control
+     - ``wmv_freeze_control``
+     - Two count banks, ``fault``, ``freeze``, first-fault log
+   * - Register file
+     - ``wmv_register_file``
+     - Configuration and status registers, clk side of the register port
+   * - Register port
+     - ``wmv_register_port``
+     - cfg_clk side of the register port
+   * - Wrappers
+     - ``wmv_sync``, ``wmv_clock_gate``
+     - Two-flop synchronizer, and the clock gate with one file per kit that
+       instantiates the kit's own gate
+
+The lanes are the largest and hardest unit. Every module has a file of its own,
+named after it.
+
+
+Arithmetic
+----------
+
+All arithmetic is exact two's complement integer arithmetic, and every rounding is
+half up. Vertices are in 1/16 pixel (signed 12.4). Source x grows to the right and
+y downwards.
+
+Fold check
+~~~~~~~~~~
+
+The vertices go round the tile, V0 top left, V1 top right, V2 bottom right and V3
+bottom left. The edges are computed per axis at 17 bits::
+
+   E0 = V1 - V0     E1 = V2 - V1     E2 = V3 - V2     E3 = V0 - V3
+
+An edge component fits signed 8.4 when it lies in [-2048, 2047]. The cross
+product at corner k takes the low 12 bits of each component as a signed number,
+even when the range check fails::
+
+   Ck = E(k-1).x * Ek.y - E(k-1).y * Ek.x        (E(-1) = E3)
+
+Each Ck needs 25 bits. With SIGN = 0 every Ck must be strictly positive, and with
+SIGN = 1 strictly negative, so a zero product always fails. An unmirrored tile has
+positive products, which is why SIGN resets to 0.
+
+The area is (C0 + C2) / 2 in 1/256 pixel². To avoid rounding, the 26-bit sum is
+compared with twice the inclusive window at 34 bits::
+
+   2 * AREA_MIN <= C0 + C2 <= 2 * AREA_MAX
+
+An undistorted 16x16 tile has C0 = C2 = 65,536 and an area of 65,536, which is
+256 pixel².
+
+Interpolation and refilter
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel at column i and row j of its tile has its centre at a = 2i + 1 and
+b = 2j + 1 in 1/32 of the tile. Its bilinear weights are::
+
+   W0 = (32 - a)(32 - b)    W1 = a(32 - b)    W2 = ab    W3 = (32 - a)b
+
+They lie between 1 and 961 and sum to 1024. Per axis, the exact source point in
+1/16384 pixel is P = W0 V0 + W1 V1 + W2 V2 + W3 V3, which needs 27 bits. Source
+pixel centres lie at half-integer coordinates, as output pixel centres do, so
+half a source pixel (2^13) is taken off before P is rounded to 1/8 pixel::
+
+   Q = floor((P - 2^13 + 2^10) / 2^11)
+
+The address is floor(Q / 8), an arithmetic shift by three, and the fraction is
+f = Q mod 8, the low three bits. The address is compared with ``tap_addr`` over
+its whole integer part, so a point outside the signed 12-bit range never matches.
+An undistorted tile gives f = 0 in both axes.
+
+With fx and fy taken from the two axes, each channel is refiltered from the
+source pixels p00, p10, p01 and p11 as::
+
+   ref = floor(((8-fx)(8-fy) p00 + fx(8-fy) p10 + (8-fx)fy p01 + fx fy p11 + 32) / 64)
+
+The four weights sum to 64, so ref never exceeds 1023 and needs no clamp. A
+channel fails when the absolute difference between ref and engine is greater
+than its tolerance, where engine is that channel of ``tap_rgb``.
+
+Both bilinear sums factor into a blend along the rows and a blend down the
+columns. Because 32 - a = 2(15 - i) + 1, every interpolation weight is a 6-bit
+wire, and no weight multiplier is needed::
+
+   P   = (32 - b) * ((32 - a) V0 + a V1) + b * ((32 - a) V3 + a V2)
+   ref = ((8 - fy) * ((8 - fx) p00 + fx p10) + fy * ((8 - fx) p01 + fx p11) + 32) >> 6
+
+The lanes compute the row blends and the column blends in separate stages, so no
+product is wider than 6 x 21 bits.
+
+CRC
+~~~
+
+The record CRC is the Ethernet CRC-32 (polynomial 0x04C11DB7, reflected), with
+the register set to all ones at the start and a final XOR with all ones. It runs
+over 18 bytes, rec_vertex[7:0] first, then rec_vertex[15:8] and so on up to
+rec_vertex[127:120], then rec_tile[7:0] and rec_tile[15:8]. The result must
+equal ``rec_crc``. The CRC of the ASCII string "123456789" is 0xCBF43926.
+
+
+Pipeline
+--------
+
+Stages are named after the ``clk`` edge that performs them, counting the edge that
+samples the input as edge 1. Every lane has the same depth.
+
+.. list-table:: Tap path
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - T1
+     - Input registers of the four pixels, loaded on ``tap_valid``
+   * - T2
+     - Each lane selects its pixel (sampler bits plus lane index), LFSR step,
+       promotion of NEXT to CURRENT on the first beat of a tile
+   * - T3
+     - CURRENT slot read (vertices, tile, tag, valid), row blends of both axes
+   * - T4
+     - Column blends with the rounding constant, Q
+   * - T5
+     - Address compare, refilter weights from the fractions
+   * - T6
+     - Refilter row blends, three channels
+   * - T7
+     - Refilter column blends and rounding
+   * - T8
+     - Channel compare against the tolerance, lane event
+   * - T9
+     - Freeze control (enables, count banks, log, freeze decision)
+   * - T10
+     - ``fault`` and ``freeze`` output registers
+
+.. list-table:: Record path
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - R1
+     - Input registers, loaded on ``rec_valid``
+   * - R2
+     - Slot write, edge vectors, first half of the CRC
+   * - R3
+     - Edge range check, Booth selection and first carry-save levels of the cross
+       products, CRC compare, frame start, frame tag into the slot
+   * - R4
+     - Remaining carry-save levels and carry-propagate add, C0 to C3
+   * - R5
+     - Sign check, area sum C0 + C2
+   * - R6
+     - Area window compare, record event
+   * - R7
+     - Freeze control
+   * - R8
+     - ``fault`` and ``freeze`` output registers
+
+A beat sampled at edge 1 can change ``fault`` and ``freeze`` at edge 10, and a
+record at edge 8. The requirements allow at most 18 and 10 cycles. Counts and
+the log change at edges 9 and 7.
+
+The lanes read the slot only at T3. A record sampled at edge e is written at e+1
+and gets its frame tag at e+2, and the first beat of its tile, sampled at e+1 at
+the earliest, reads the slot at e+3. Two slots are therefore enough even when
+records come back to back.
+
+Record events reach freeze control two cycles ahead of lane events from the same
+input cycle, so the first record of a frame overtakes the last beats of the frame
+before. Every event therefore carries the frame tag of its record, and freeze
+control keeps two banks of counts selected by that tag. A lane needs no record
+status, because a pixel fault is reported whatever its record's own checks gave.
+
+
+Throughput
+----------
+
+The requirement is four times a 1920x720 panel at 60 Hz::
+
+   4 x 1920 x 720 x 60 Hz = 331.8 Mpixel/s
+
+At 175 MHz that is 331.8 / 175 = 1.896 checks per cycle. Each lane checks one
+pixel per beat and a beat can come every cycle, so ``LANES`` lanes give ``LANES``
+checks per cycle. One lane gives 1.0 and falls short. Two give 2, which is 5%
+above the need, and are planned. Three would give 3. The cycle count is the same
+on ASAP7. The testbench's sustained workload reports ``FIGURE
+checks_per_kcycle``, which must be at least 1896 and is 2000 with a beat in every
+cycle.
+
+
+Stage depth
+-----------
+
+ASAP7 at its SS corner sets the stage depth, because its period is the tighter
+one in gate delays.
+
+* ASAP7. The 943 ps period loses 28 ps to setup uncertainty, 47 ps to 5% OCV and
+  about 105 ps to a scan flop's clock-to-output (about 75 ps) and setup (about
+  30 ps). About 760 ps remain. A gate with a realistic load costs about 34 ps in
+  LVT and 46 ps in RVT, so a stage holds 22 LVT levels before wires and about 20
+  after them.
+* IHP. The 5.714 ns period loses 170 ps to uncertainty, 286 ps to OCV and about
+  0.75 ns to clock-to-output and setup. About 4.5 ns remain, which at 0.18 to
+  0.2 ns a gate is 23 to 25 levels.
+
+We cut every stage for about 20 LVT levels, so the same cut closes on IHP. SLVT is
+kept for the few paths that still miss, because its share may not exceed 35% of
+the ASAP7 cells.
+
+The long multiply-add paths are split evenly.
+
+* The interpolation runs its row blends at T3 and its column blends at T4. Each
+  blend is two products with a 6-bit weight and their sum, and the column blend
+  also adds the rounding constant.
+* The eight 12x12 cross-product multipliers take their Booth selection and the
+  first half of their carry-save levels at R3, and the rest with the 25-bit
+  carry-propagate add at R4.
+* The refilter runs its row blends at T6 and its column blends with the rounding
+  at T7.
+
+A stage that still misses at placement is split in the RTL, as long as both
+latencies stay within their limits. The latencies then change in both builds, in
+this specification and in the testbench.
+
+
+Size
+----
+
+The size is planned for ``LANES`` = 2 and is dominated by the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Registers (planned)
+   * - Tap input
+     - 730
+   * - Record intake and slots
+     - 470
+   * - CRC and fold check
+     - 900
+   * - Shadow lanes (2 x 1,150)
+     - 2,300
+   * - Freeze control
+     - 270
+   * - Register file, sampler and register port
+     - 330
+   * - Clones from placed timing, and margin
+     - 500
+   * - Total
+     - 5,500
+
+We plan about 46,000 cells on ASAP7 and about 30,000 on IHP. The first synthesis
+counts cells on both kits, and its figures replace these. ``LANES`` is then set
+to 2 or 3, whichever comes nearer both estimates, with one value for both
+builds. One lane is never chosen, because it misses the throughput. If two lanes
+are well off the estimates, the planned size is corrected instead.
+
+
+Clocks and modes
+----------------
+
+``clk`` is the engine's clock and ``cfg_clk`` is asynchronous to it. There are two
+modes. In ``func`` both clocks run at their own frequency, and ``scan_en`` is 0.
+In ``shift`` both clocks run at the shift frequency and ``scan_en`` is free. The
+targets below are the specification's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ASAP7
+     - IHP SG13G2
+   * - ``clk`` period in ``func``
+     - 0.943 ns (1.06 GHz)
+     - 5.714 ns (175 MHz)
+   * - ``cfg_clk`` period in ``func``
+     - 4 ns (250 MHz)
+     - 20 ns (50 MHz)
+   * - Both clocks in ``shift``
+     - 10 ns (100 MHz)
+     - 40 ns (25 MHz)
+   * - Setup uncertainty
+     - 28 ps
+     - 170 ps
+   * - Hold uncertainty
+     - 8 ps
+     - 50 ps
+   * - OCV derate
+     - 5%
+     - 5%
+   * - Slow corner
+     - SS, 0.63 V, 100 C
+     - slow, 1.08 V, 125 C
+   * - Fast corner
+     - FF, 0.77 V, 0 C
+     - fast, 1.32 V, -40 C
+   * - Input delay, ``rec_*`` and ``tap_*``
+     - 377 ps
+     - 2.29 ns
+   * - Output delay, ``freeze`` and ``fault``
+     - 471 ps
+     - 2.86 ns
+   * - Input and output delay, ``reg_*``
+     - 1.8 ns
+     - 9 ns
+   * - Input and output delay, ``scan_*`` in ``func``
+     - 377 ps
+     - 2.29 ns
+   * - Every port in ``shift``
+     - 4 ns
+     - 16 ns
+   * - Port driver and load
+     - BUFx4_ASAP7_75t_R, 5 fF
+     - sg13g2_buf_4, 20 fF
+   * - Port register skew from the mean
+     - 47 ps
+     - 300 ps
+   * - SLVT share of cells
+     - at most 35%
+     -
+   * - Static IR drop per rail
+     - 3%
+     - 2%
+
+Setup and hold are checked at both corners. The bus input delay is 40% of the ``clk`` period and the result output delay
+50%, because the safety manager sits across the die. The register port has 45%
+of the ``cfg_clk`` period each way, and every port in ``shift`` has 40% of the
+shift period. The port budgets count from the mean clock arrival at the port
+registers.
+
+
+Resets
+------
+
+Each reset pin is active low, asynchronous at the pin, and feeds only a two-flop
+synchronizer (``wmv_sync``) in its own domain, sampled as data. The synchronizer
+output is the domain's reset. Every other register with a reset value resets
+synchronously from it, so every register can be a plain scan flop on both kits.
+Pipeline data registers have no reset, while their valid bits do, and no output
+depends on a data bit whose valid is 0.
+
+A clock gate whose group holds a register with a reset value has the domain's
+reset ORed into its enable, so the group is clocked while the reset is asserted.
+Valid bits are never behind the gate that they enable.
+
+The edge timing of each reset, its effect and its minimum length are given in
+the Alfonsino-WMV interface, section Resets.
+
+
+Crossings
+---------
+
+Every configuration register lives in the ``clk`` domain, so only the register
+port crosses between the clocks.
+
+* The request level goes from ``cfg_clk`` to ``clk``, and the acknowledge level
+  back, each through a two-flop synchronizer.
+* The payload (write bit, address and write data, 39 bits) and the read data (32
+  bits) cross as data qualified by those levels. Each is stable from before its
+  level rises until the level has fallen back.
+* Each reset pin reaches only its own synchronizer. The path from the pin to the
+  synchronizer's first stage is asynchronous and is not timed.
+
+The two clocks are asynchronous in the constraints. Paths between them are held
+to one ``clk`` period (0.943 ns and 5.714 ns) as a data-path maximum delay. That
+bound is shorter than the two destination edges that pass before the data is
+used, so the data has settled when its level is seen.
+
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flop. Flops are swapped for scan flops after the
+floorplan, and chains are stitched by location after the first global placement
+and again after cloning. There are eight chains, seven in ``clk`` (chains 0 to 6)
+and one in ``cfg_clk`` (chain 7), so no chain crosses clocks. No chain ends on a
+synchronizer's first stage. At the planned size each ``clk`` chain holds about
+770 flops and the ``cfg_clk`` chain about 100. In the RTL, ``scan_out`` is 0 and
+``scan_in`` is unread.
+
+About 40 clock gates are planned.
+
+* One for each pixel's input registers (enabled by ``tap_valid``) and one for the
+  record input registers (``rec_valid``).
+* Seven in each lane, one per stage group from T2 to T8, each enabled by that
+  stage's valid.
+* One for each record slot (slot write), and one for each writable
+  configuration register (write strobe).
+* Others on the large groups of the fold check, the count banks and the log.
+
+The test enable of every gate is ``scan_en``, so every gate is open during shift.
+In ``func``, ``scan_en`` is 0 by case analysis, and in ``shift`` it is timed.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with its long side south, against the warp
+engine, sized for a starting utilization of 58%. A rectangle of area A is then
+W x W/2 with W = sqrt(2A).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (planned)
+     - ASAP7
+     - IHP SG13G2
+   * - Scan flops, 5,500 at
+     - 0.36 um²
+     - 66 um²
+   * - Other cells, average area
+     - 0.08 um² (40,500 cells)
+     - 10.7 um² (24,500 cells)
+   * - Cell area
+     - 5,200 um²
+     - 625,000 um²
+   * - Outline area at 58%
+     - 8,970 um²
+     - 1,078,000 um²
+   * - Outline
+     - 134 x 67 um
+     - 1470 x 735 um
+
+The outline is set again from the synthesized, scan-swapped area before the
+floorplan is frozen.
+
+Pins
+~~~~
+
+The south edge carries 985 pins, the 906 bus inputs, ``freeze`` and ``fault``,
+73 register port pins, both clocks and both resets. They are spread evenly, so
+the pitch is the width divided by 985, 0.136 um on ASAP7 and 1.49 um on IHP.
+Neighbouring pins alternate between two vertical layers, M3 and M5 on ASAP7 and
+Metal2 and Metal4 on IHP. Each layer then has a pin every 0.272 um on ASAP7
+(7.5 M3 tracks or 5.7 M5 tracks) and every 2.98 um on IHP (7 tracks).
+
+The pins follow the engine's port order, which we write as the pin-order file of
+each kit. From west to east the groups are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Group
+     - Ports
+     - Pins
+   * - 1
+     - Tap pixel 0 (``tap_pos[7:0]``, ``tap_rgb[29:0]``, ``tap_src[119:0]``,
+       ``tap_addr[23:0]``)
+     - 182
+   * - 2
+     - Tap pixel 1 (the next slice of each field)
+     - 182
+   * - 3
+     - ``tap_valid``, ``rec_valid``, ``rec_vertex``, ``rec_crc``, ``rec_tile``
+     - 178
+   * - 4
+     - ``clk``, ``rst_n``
+     - 2
+   * - 5
+     - ``freeze``, ``fault``
+     - 2
+   * - 6
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - 73
+   * - 7
+     - ``cfg_clk``, ``cfg_rst_n``
+     - 2
+   * - 8
+     - Tap pixel 2
+     - 182
+   * - 9
+     - Tap pixel 3
+     - 182
+
+Within a group the ports come in the order listed, each with its lowest bit to
+the west. ``clk`` lands at about 55% of the width from the west end, close to the
+centre. The 17 scan pins (``scan_en``, then ``scan_in[0]`` to ``scan_in[7]``,
+then ``scan_out[0]`` to ``scan_out[7]``) sit on the west edge near its south end,
+on M4 on ASAP7 and Metal3 on IHP, in that order from south to north.
+
+Layers
+~~~~~~
+
+Signals route on M1 to M7 on ASAP7 and on Metal1 to Metal5 on IHP. Power uses M8
+and M9 on ASAP7 and TopMetal1 and TopMetal2 on IHP.
+
+Placement
+~~~~~~~~~
+
+The input registers form a band along the south edge, under their pins. Above it
+the fold check, record slots, sampler, freeze control, register file and register
+port sit in a centre column, next to the record and result pins. The lanes stand
+in columns on either side, lane 0 to the west, with interpolation in the south of
+each column and refilter and compare to the north. Placement is guided by the
+pins, and fences are added only where the layout picture shows the lanes mixing.
+
+
+Power grid
+----------
+
+* ASAP7. The cell rails are on M1 and M2. Vertical M9 straps drop via stacks onto
+  every rail that they cross, and horizontal M8 straps tie them into a mesh. M3 to
+  M7 carry no straps, so they are left to signals. The supply pins are on M9.
+* IHP. The cell rails are on Metal1. Vertical TopMetal1 straps drop via stacks onto
+  the rails, and horizontal TopMetal2 straps tie them. Metal2 to Metal5 carry no
+  straps. The supply pins are on TopMetal2. TopMetal2 lines wider than 5 um keep
+  5 um apart wherever they run side by side for more than 50 um (the kit's rule
+  TM2.bR), straps included, and we measure that on the layout.
+
+The static drop may not exceed 3% per rail on ASAP7 and 2% on IHP. The strap
+width and pitch are set from the power of the sustained workload. At the planned
+size an M9 pitch of up to about 36 um holds the ASAP7 limit, and the IHP drop is
+far below its own (the Alfonsino-WMV design review, section Budgets that hold).
+
+
+Clock tree
+----------
+
+* The ``clk`` root is the ``clk`` pin near the south centre. Trunks use a
+  double-width, double-spacing rule and run north into the centre column and east
+  and west along the input band.
+* Each clock gate sits near the group that it drives, and its branch is built
+  under it.
+* The port registers on the south band and the ``freeze`` and ``fault`` registers
+  are balanced to their mean arrival, since the port budgets count from it. Each
+  stays within 47 ps of the mean on ASAP7 and 300 ps on IHP, about 5% of the
+  ``clk`` period.
+* ``cfg_clk`` drives only the register port in the centre column, about 100
+  flops, and gets a small tree of its own next to its pin.
+* In ``shift`` both trees run at the shift frequency, and ``scan_en`` gets a
+  buffer tree of its own.
+* The trees are built to meet the slew limits at the slow corner.
+
+
+Register cloning
+----------------
+
+Some registers drive nets that are both wide and long, and the fixed latency
+leaves no room for an extra stage. We expect these groups.
+
+* The slot vertices, which feed the row blends of every lane before T3.
+* The sampler bits, which select among four 182-bit pixels in every lane before
+  T2.
+* The lane fractions and refilter weights, which feed twelve products in three
+  channels.
+* The record input registers, which feed the edge subtractors and the CRC.
+
+After the first global placement a scripted stage reads placed timing. It clones
+each register whose output net has a negative worst slack and either a fanout
+above 16 or loads spread over more than a quarter of the die width (planned
+thresholds). Each clone takes the loads of one cluster, normally one lane column,
+and is placed at the centre of those loads. A clone copies its register's input,
+so function and latency do not change and equivalence checking maps it to the
+RTL register. Clones are scan flops, and the chains are stitched after cloning.
+The stage writes a table of each cloned register with its fanout and its worst
+slack before and after, which is kept with the run records.
