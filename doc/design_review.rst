@@ -1,0 +1,154 @@
+Alfonsino-WMV design review
+===========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it to break it.
+Each finding below came with a failing case and was fixed in the plan before the
+RTL was written. The cases of the second review were raised against the fixed
+plan.
+
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Record events reach freeze control two cycles ahead of lane events. With a
+       limit of 1, a pixel fault in the last beat of a frame, beside the next
+       frame's tile-0 record, is counted in the new frame and ``freeze`` never
+       rises. The old frame's check count is short by two beats per lane.
+     - high
+     - Every event carries its record's frame tag. Two count banks are selected
+       by the tag, and the limit is applied to the event's own bank.
+     - bench run boundaries
+   * - 2
+     - Source pixel centres were taken at whole coordinates and output centres at
+       half coordinates. An undistorted tile then gives fractions of 4/8, and
+       every pixel on a sharp edge fails in normal traffic.
+     - high
+     - Half a source pixel is subtracted before rounding Q.
+     - bench run pixel_faults
+   * - 3
+     - The rule for the lane count could pick one lane when two synthesize well
+       above the estimate. One lane checks 1.0 pixel per cycle against 1.896
+       needed.
+     - medium
+     - ``LANES`` is 2 or 3. A miss on the cell estimate corrects the planned size
+       instead.
+     - bench run workload (``FIGURE checks_per_kcycle``), and the cell counts of
+       the first synthesis in the run records
+   * - 4
+     - Stage depth was cut for IHP. At ASAP7 SS a stage holds about 20 gate
+       levels, so the interpolation and cross-product stages miss, and closing
+       them with SLVT breaks the 35% limit.
+     - high
+     - Stage depth is set from ASAP7 SS in LVT, and each multiply-add is split
+       over two stages.
+     - Placed timing at ASAP7 SS and IHP slow in the run records, and the SLVT
+       share of every ASAP7 layout
+   * - 5
+     - A synchronous reset does not reach registers behind a closed clock gate.
+       SIGN keeps a power-up value of 1, the first good record fails, and
+       ``fault`` is unknown in four-state simulation.
+     - high
+     - The domain's reset is ORed into the enable of every gate whose group
+       holds reset registers. Valid bits are never behind the gate they enable.
+     - bench run resets (first record after reset with SIGN = 0 passes), and the
+       four-state reset simulation
+   * - 6
+     - Inputs at the two edges after a reset is released are dropped, so the
+       first record is lost and its tile is checked against a stale slot.
+       ``reg_ack`` can still pulse after ``cfg_rst_n`` falls.
+     - medium
+     - Slot valid travels with the slot, and a beat without a valid record is
+       neither checked nor counted. The edge timing of each reset is specified.
+     - bench runs resets and reset_sweep
+   * - 7
+     - Freeze clear and the limit compare contradict each other. With an
+       equality compare a second fault never refreezes, and with an at-least
+       compare a clear has no effect.
+     - medium
+     - ``freeze`` is set by a new fault whose count is at least the limit, and a
+       clear holds until the next such fault.
+     - bench run registers
+   * - 8
+     - A corrupted record with tile index 0 starts a frame, splits the counts
+       and hides a fault that should freeze.
+     - medium
+     - Only a record with a good CRC can start a frame. The decision is made at
+       R3, where the tag enters the slot.
+     - bench run record_faults
+
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A record arriving two or more cycles early is applied to the last beats of
+       the previous tile.
+     - high
+     - NEXT and CURRENT slots, with promotion at the first beat of a tile.
+     - bench run review_cases
+   * - 2
+     - A bad CRC on the tile-0 record suppresses the frame start, and the counts
+       add up across two frames.
+     - medium
+     - A record with a good CRC and a tile index lower than the last good one
+       also starts a frame.
+     - bench run review_cases
+   * - 3
+     - A fault at the same edge as a freeze clear or a log re-arm can be lost, and
+       the log entry for simultaneous faults is undefined.
+     - medium
+     - The fault wins. The log takes the record fault first, then the lowest
+       lane.
+     - bench run review_cases
+   * - 4
+     - A write acknowledged during a clk reset can be erased by it.
+     - medium
+     - Specified. Such a write must be repeated after the reset. The testbench
+       accepts either outcome in that window and checks for exactly one
+       ``reg_ack``.
+     - bench run reset_sweep
+   * - 5
+     - The end of a register request and the start of the next are unspecified.
+     - medium
+     - The request is held up to the edge that samples ``reg_ack``, and that edge
+       starts no access.
+     - bench run registers
+
+
+Budgets that hold
+-----------------
+
+The review also recomputed these budgets and found them to hold, so they need no
+fix.
+
+* Port budgets, including the clock-gate enables driven by the valids.
+* Both latencies, at 10 and 8 cycles against 18 and 10.
+* The outline at 58% utilization, about 134 x 67 um on ASAP7 and 1470 x 735 um
+  on IHP.
+* 985 pins on the south edge, one every 0.136 um on ASAP7 with alternating
+  layers.
+* Static drop, with an M9 strap pitch of up to about 36 um on ASAP7 and a drop far
+  below the limit on IHP.
+* Port register skew within 47 ps and 300 ps of the mean.
+* A wire across the IHP die, at about 0.55 ns per mm at the slow corner.
+* Scan shift timing and hold.
