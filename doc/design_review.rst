@@ -15,7 +15,7 @@ Review of the plan
    :header-rows: 1
    :widths: 4 36 8 30 22
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
@@ -95,7 +95,7 @@ Second review of the plan
    :header-rows: 1
    :widths: 4 36 8 30 22
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
