@@ -176,8 +176,8 @@ We hold two records in two slots, CURRENT and NEXT.
 * A record written at the same edge as a promotion goes to the slot that is not
   the new CURRENT, so it becomes the new NEXT.
 * A second record taken before the promotion overwrites NEXT. The overwritten
-  record is still checked and counted as a record, but no beat is checked against
-  it.
+  record is still checked and gives its record event, but no beat is checked
+  against it.
 
 The record of tile n may be taken at any edge from the first beat of tile n-1
 onwards, the same edge included, and must be taken at least one cycle before
@@ -188,9 +188,9 @@ waits in NEXT, and never reaches the last beats of the tile before it.
 Pixel tap
 ---------
 
-A beat carries four pixels of one tile. The beats of a tile come after its first
-beat and before the first beat of the next tile, in any order and with gaps
-allowed. None of them but the first may have pixel 0 at column 0 and row 0.
+A beat carries four pixels of one tile. The other beats of a tile follow its
+first beat, before the first beat of the next tile, in any order and with gaps
+allowed. None of them may have pixel 0 at column 0 and row 0.
 
 Each lane checks one pixel of every beat whose CURRENT record is valid. The
 sampler is a 16-bit Fibonacci LFSR with the polynomial x^16 + x^14 + x^13 + x^11
@@ -312,9 +312,9 @@ Freeze control takes the events of one cycle at one edge, and ``fault`` and
 The first-fault log holds the first fault to reach freeze control while the log
 is empty (armed). It keeps the kind mask, the lane, the tile index and the pixel
 position. A record fault logs lane 0 and position 0, and its mask tells it apart
-from a fault in lane 0. When several faults reach freeze control at one edge, the
-record fault is logged first, and then the fault of the lowest lane. The log is
-emptied by a log re-arm or a clk reset.
+from a fault in lane 0. When several faults reach an empty log at one edge, it
+takes the record fault if there is one, and otherwise the fault of the lowest
+lane. The log is emptied by a log re-arm or a clk reset.
 
 
 Latency
@@ -607,7 +607,7 @@ Where requests meet
    * - Several faults at one edge
      - All are counted. ``fault`` is high for one cycle. ``freeze`` is set if any
        of them meets the limit in its own bank. An empty log takes the record
-       fault first, then the lowest lane.
+       fault if there is one, and otherwise the lowest lane's.
    * - A SEED write and an LFSR step at the same edge
      - The write wins. The beat whose T2 is at W used the old state, and the beat
        sampled at W is the first to use the seed.
