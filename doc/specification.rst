@@ -443,13 +443,13 @@ port crosses between the clocks.
 * The payload (write bit, address and write data, 39 bits) and the read data (32
   bits) cross as data qualified by those levels. Each is stable from before its
   level rises until the level has fallen back.
-* Each reset pin reaches only its own synchronizer. The path from the pin to the
-  synchronizer's first stage is asynchronous and is not timed.
+* Each reset pin reaches only its own synchronizer.
 
-The two clocks are asynchronous in the constraints. Paths between them are held
-to one ``clk`` period (0.943 ns and 5.714 ns) as a data-path maximum delay. That
-bound is shorter than the two destination edges that pass before the data is
-used, so the data has settled when its level is seen.
+The two clocks have no phase relation. Paths between them, and from each reset
+pin to its synchronizer, are held to one ``clk`` period (0.943 ns and 5.714 ns)
+with clock latency left out, and hold is not checked on them. A synchronized
+level takes at least two edges of its receiving clock, which are more than one
+``clk`` period apart, so the qualified data has settled before it is used.
 
 
 Scan and clock gating
