@@ -124,7 +124,7 @@ SIGN = 1 strictly negative, so a zero product always fails. An unmirrored tile h
 positive products, which is why SIGN resets to 0.
 
 The area is (C0 + C2) / 2 in 1/256 pixel². To avoid rounding, the 26-bit sum is
-compared with twice the inclusive window at 34 bits::
+compared with twice the inclusive window at 33 bits::
 
    2 * AREA_MIN <= C0 + C2 <= 2 * AREA_MAX
 
@@ -225,10 +225,10 @@ samples the input as edge 1. Every lane has the same depth.
    * - R2
      - Slot write, edge vectors, first half of the CRC
    * - R3
-     - Edge range check, Booth selection and first carry-save levels of the cross
-       products, CRC compare, frame start, frame tag into the slot
+     - Edge range check, the 12x6 half products of the cross products, CRC
+       compare, frame start, frame tag into the slot
    * - R4
-     - Remaining carry-save levels and carry-propagate add, C0 to C3
+     - Half products shifted and summed into C0 to C3
    * - R5
      - Sign check, area sum C0 + C2
    * - R6
@@ -294,9 +294,9 @@ The long multiply-add paths are split evenly.
 * The interpolation runs its row blends at T3 and its column blends at T4. Each
   blend is two products with a 6-bit weight and their sum, and the column blend
   also adds the rounding constant.
-* The eight 12x12 cross-product multipliers take their Booth selection and the
-  first half of their carry-save levels at R3, and the rest with the 25-bit
-  carry-propagate add at R4.
+* Each of the eight 12x12 cross-product multiplies is split at bit 6 of one
+  operand. R3 forms the two 12x6 half products, the high one signed and the low
+  one unsigned, and R4 shifts and sums them into the 25-bit Ck.
 * The refilter runs its row blends at T6 and its column blends with the rounding
   at T7.
 
