@@ -1,0 +1,25 @@
+# KITS
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+# Threshold flavours that synthesis may use on ASAP7, main flavour first.
+ASAP7_VTS ?= LVT RVT
+export ASAP7_VTS
+
+# SYNTHESIS
+# $(call synthesize,KIT,OUT,SDC,SOURCES): netlist OUT/wmv.v, stages for the equivalence check in OUT/stages.
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) 2>&1 | tee $(2).log
+
+# EQUIVALENCE
+# $(call prove_equal,KIT,NETLIST,STAGES,WORK,SOURCES): proves NETLIST equal to the RTL; only exit 0 passes.
+EQCHECK_BUDGET_S ?= 1800
+export EQCHECK_BUDGET_S
+prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) 2>&1 | tee $(4).log
+
+# LAYOUT
+# The layout flow runs its scripts in this session command, which takes OpenROAD's command line.
+PNR ?= laypnr -no_init -exit
+
+# TOOL VERSIONS
+tool_versions = for tool in gatesyn laypnr poppy eqcheck; do printf '%s: ' $$tool; $$tool --version 2>&1 | head -1; done
