@@ -21,6 +21,7 @@ FLOW_SDC := $(SDC)
 -include flow/flow.mk
 
 .PHONY: help synth synth-all eqcheck signoff-function early ci ci-level signoff signoff-level versions
+.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts
 
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
@@ -48,6 +49,80 @@ EQ_DIR = $(LEVEL_DIR)/eqcheck
 
 eqcheck: $(SYNTH_DIR)/wmv.v
 	$(call prove_equal,$(KIT),$(EQ_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR),$(RTL))
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function/$(LEVEL)
+
+# Constraints and taps on a placed DEF, in every mode and corner.
+EARLY_DEF ?= $(LEVEL_DIR)/place/gp.def
+
+early:
+	test -s $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early/$(LEVEL)
+
+# LAYOUT HOOKS
+# CI takes each level through global placement and runs the floorplan and scan check of the layout flow. These
+# name the flow's targets and results.
+CI_PLACE_TARGET ?= place-gp
+CI_CHECK_TARGET ?= check-floorplan
+CI_PLACED_DEF ?= $(LEVEL_DIR)/place/gp.def
+CI_PLACED_NETLIST ?= $(LEVEL_DIR)/place/gp.v
+
+ci-place: $(SYNTH_DIR)/wmv.v
+	$(MAKE) $(CI_PLACE_TARGET) LEVEL=$(LEVEL)
+
+ci-layout-check: ci-place
+	$(MAKE) $(CI_CHECK_TARGET) LEVEL=$(LEVEL)
+
+# CI
+# Every step runs, and the last line counts them; any failed step fails the whole.
+CI_STEPS := signoff-function ci-place ci-layout-check eqcheck early
+
+ci-level:
+	passed=0; failed=0; \
+	for step in synth $(CI_STEPS); do \
+	  case $$step in \
+	    eqcheck) words="EQ_NETLIST=$(CI_PLACED_NETLIST)" ;; \
+	    early) words="EARLY_DEF=$(CI_PLACED_DEF)" ;; \
+	    *) words= ;; \
+	  esac; \
+	  echo "=== $(LEVEL) $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step LEVEL=$(LEVEL) $$words; then \
+	    passed=$$((passed + 1)); echo "=== $(LEVEL) $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $(LEVEL) $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed $$failed" > $(LEVEL_DIR)/ci.count; \
+	test $$failed -eq 0
+
+ci:
+	status=0; start=$$(date +%s); \
+	for level in $(LEVELS); do mkdir -p build/$$level; rm -f build/$$level/ci.count; $(MAKE) --no-print-directory ci-level LEVEL=$$level || status=1; done; \
+	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
+	exit $$status
+
+# Whole flow and sign-off of every level, outside CI. The layout flow provides the route target and the GDS; the
+# project's own scripts follow the command.
+SIGNOFF_LAYOUT_TARGET ?= route
+
+signoff-layout: $(SYNTH_DIR)/wmv.v
+	$(MAKE) $(SIGNOFF_LAYOUT_TARGET) LEVEL=$(LEVEL)
+
+signoff-scripts:
+	$(MAKE) check-place LEVEL=$(LEVEL)
+
+signoff-level: signoff-layout
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)
+	$(MAKE) signoff-scripts LEVEL=$(LEVEL)
+
+signoff:
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level; done
 
 versions:
 	@$(tool_versions)

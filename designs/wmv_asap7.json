@@ -1,0 +1,73 @@
+{
+  "top": "wmv",
+  "files": [
+    "rtl/wmv.sv",
+    "rtl/wmv_crc_check.sv",
+    "rtl/wmv_fold_check.sv",
+    "rtl/wmv_freeze_control.sv",
+    "rtl/wmv_lane.sv",
+    "rtl/wmv_record_intake.sv",
+    "rtl/wmv_register_file.sv",
+    "rtl/wmv_register_port.sv",
+    "rtl/wmv_sampler.sv",
+    "rtl/wmv_sync.sv",
+    "rtl/wmv_tap_input.sv",
+    "rtl/asap7/wmv_clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wmv_tb",
+    "files": [
+      "model/wmv_model_pkg.sv",
+      "tb/wmv_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wmv_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wmv_asap7/setup.tcl",
+    "sdc": [
+      "constraints/wmv.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_checks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+include = "signoff/wmv_ihp.limits.toml"
+design = "designs/wmv_ihp.json"
+
+[files]
+synth = "build/wmv_ihp/synth/wmv.v"
+def = "build/wmv_ihp/route/routed.def"
+gds = "build/wmv_ihp/route/wmv.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wmv.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wmv.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "cfg_rst_n", "scan_en", "u_register_port.request_level*", "u_register_file.ack_level*", "u_register_port.access_*", "u_register_file.read_data*"]
+reason = "In shift every flop loads its chain neighbour through its scan mux, so the synchronizers and the held words are shift registers like the rest. No chain crosses clocks, and scan_en is set before the shift clocks start."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "Each reset pin is asynchronous and is sampled as data by the two-flop synchronizer of its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*", "u_register_file.ack_level*"]
+reason = "Request and acknowledge levels of the four-phase register port handshake, each through a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_*", "u_register_file.read_data*"]
+reason = "Held address, write data, write bit and read data. Each word is still while its level is up and is read only under the synchronized level: the clk side under request_sync, the cfg_clk side through the response gate that ack_sync opens."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread."
+
+# POWER
+[power]
+workload = "test=workload"
