@@ -1,0 +1,40 @@
+# SESSION
+set level $::env(LEVEL)
+set place_dir $::env(PLACE_DIR)
+set report_dir $::env(REPORT_DIR)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set_thread_count $::env(THREADS)
+
+source $flow_dir/$level/setup.tcl
+source $flow_dir/scripts/scan.tcl
+
+# LIBRARIES
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $liberty($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+
+proc read_stage {stage} {
+  global place_dir
+  read_db $place_dir/$stage.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  global rc_script dont_use
+  read_sdc $::env(FLOW_SDC)
+  source $rc_script
+  set_dont_use $dont_use
+}
+
+proc write_stage {stage} {
+  global place_dir
+  write_db $place_dir/$stage.odb
+  write_def $place_dir/$stage.def
+}

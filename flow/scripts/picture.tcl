@@ -1,0 +1,19 @@
+set level $::env(LEVEL)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/$level/setup.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells and pins only: the grid and the stacks under it hide the placement.
+set options {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} {
+    continue
+  }
+  lappend options -display_option [list "Layers/[$layer getName]" false]
+}
+lappend options -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)

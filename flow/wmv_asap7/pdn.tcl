@@ -1,0 +1,20 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -layer M1 -width 0.018 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -followpins
+add_pdn_stripe -layer M9 -width 1.6 -pitch 20.0 -offset 3.0 -starts_with POWER
+# M8 runs along the rails, so its straps are narrow and lie midway between two rails:
+# a strap over a rail would cut that rail's stacks to M9.
+add_pdn_stripe -layer M8 -width 0.08 -spacing 9.91 -pitch 19.98 -offset 0.135 -starts_with POWER
+
+# VIAS
+# Cuts above M5 keep a 0.114 um pitch, wider than the via rule's default, to meet V6 and V8 spacing.
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
