@@ -52,8 +52,13 @@ else
 fi
 
 # JOB
+# ASAP7 taps, fill and decaps have no function and no Liberty view, so the job drops them.
 liberty=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|${EQCHECK_BUDGET_S:-1800}|" "$(dirname "$0")/eqcheck.job" > "$work/job.yaml"
+physical=$(grep -o -E '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]*' "$work/in/net.v" | tr -d ' ' | sort -u | tr '\n' ' ' || true)
+if [ -n "$physical" ]; then
+  echo "ignored_cells: [$(printf "'%s', " $physical | sed 's/, $//')]" >> "$work/job.yaml"
+fi
 cd "$work"
 start=$(date +%s)
 status=0
