@@ -52,16 +52,17 @@ eqcheck: $(SYNTH_DIR)/wmv.v
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF_CORES ?= 4
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_function/$(LEVEL)
 
 # Constraints and taps on a placed DEF, in every mode and corner.
 EARLY_DEF ?= $(LEVEL_DIR)/place/gp.def
 
 early:
 	test -s $(EARLY_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DEF) --out build/signoff_early/$(LEVEL)
 
 # LAYOUT HOOKS
 # CI takes each level through global placement and runs the floorplan and scan check of the layout flow. These
@@ -118,7 +119,7 @@ signoff-scripts:
 	$(MAKE) check-place LEVEL=$(LEVEL)
 
 signoff-level: signoff-layout
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL)
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL)
 
 signoff:
