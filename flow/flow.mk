@@ -30,7 +30,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place-gp clone place picture check-floorplan check-place
+.PHONY: FORCE floorplan place-gp clone place picture check-floorplan check-place check-selftest
 FORCE:
 
 $(PLACE_DIR)/floorplan.md5: $(NETLIST) FORCE
@@ -76,8 +76,19 @@ picture: $(PLACE_DIR)/placed.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/placed.def IMAGE=doc/images/$(LEVEL)_place.png IMAGE_WIDTH=480 \
 	  $(VIEWER) flow/scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
-check-floorplan: $(PLACE_DIR)/floorplan.odb
-	CHECK_STAGE=floorplan DEF_FILE=$(PLACE_DIR)/floorplan.def $(VIEWER) checks/placed_design.tcl
+# The floorplan check in CI reads the floorplan and the globally placed design with its chains.
+check-floorplan: $(PLACE_DIR)/gp.odb
+	CHECK_STAGE=floorplan DEF_FILE=$(PLACE_DIR)/floorplan.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)|rror' $(LOG_DIR)/check_floorplan.log; exit 1; }
+	CHECK_STAGE=gp DEF_FILE=$(PLACE_DIR)/gp.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_gp.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)|rror' $(LOG_DIR)/check_gp.log; exit 1; }
+	grep -hE '^(FAIL|PASS)' $(LOG_DIR)/check_floorplan.log $(LOG_DIR)/check_gp.log
 
 check-place: $(PLACE_DIR)/placed.odb
-	CHECK_STAGE=placed DEF_FILE=$(PLACE_DIR)/placed.def $(VIEWER) checks/placed_design.tcl
+	CHECK_STAGE=placed DEF_FILE=$(PLACE_DIR)/placed.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_placed.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)|rror' $(LOG_DIR)/check_placed.log; exit 1; }
+	grep -E '^(FAIL|PASS)' $(LOG_DIR)/check_placed.log
+
+# Each check must fail on a DEF spoilt in the way that it guards against.
+check-selftest: $(PLACE_DIR)/placed.odb
+	VIEWER="$(VIEWER)" $(PYTHON) checks/selftest.py $(LEVEL) $(PLACE_DIR)/floorplan.def $(PLACE_DIR)/placed.def $(LEVEL_DIR)/checks
