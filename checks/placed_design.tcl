@@ -1,5 +1,3 @@
-# Holds a floorplanned or placed DEF to the specification's floorplan and scan targets.
-#   CHECK_STAGE=floorplan|gp|placed DEF_FILE=... LEVEL=... openroad -no_init -exit checks/placed_design.tcl
 set level $::env(LEVEL)
 set stage $::env(CHECK_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]

@@ -1,4 +1,3 @@
-"""Shows that each layout check fails on a DEF spoilt in the one way that it guards against."""
 import os
 import re
 import subprocess

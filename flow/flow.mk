@@ -1,8 +1,3 @@
-# Layout flow, included by the top Makefile.
-#   make floorplan|place-gp|clone|place LEVEL=wmv_asap7   (or wmv_ihp)
-# Each stage is redone when the content of its inputs changes: a stamp file holds
-# the checksum of the inputs and is rewritten only when that checksum changes.
-
 LEVEL ?= wmv_asap7
 PNR ?= openroad -no_init -exit
 VIEWER ?= openroad -no_init -exit
@@ -24,6 +19,8 @@ PLACE_INPUTS := $(FLOW_SDC) $(COMMON) flow/$(LEVEL)/place.tcl
 export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR REPORT_DIR
 
 # STAMPS
+# A stage is redone when the content of its inputs changes: its stamp holds the checksum of the
+# inputs and is rewritten only when that checksum changes, so dates alone start nothing.
 define write_stamp
 	@mkdir -p $(dir $@)
 	@{ md5sum $(sort $(1)); echo "$(2)"; } | md5sum > $@.new

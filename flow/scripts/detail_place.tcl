@@ -50,3 +50,7 @@ close $table
 
 write_stage placed
 write_verilog -remove_cells $tap_master $place_dir/placed.v
+
+# CONGESTION
+# A trial global route of the placed design, for the report only; the database is already written.
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/placed_congestion.rpt

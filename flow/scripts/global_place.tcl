@@ -50,13 +50,16 @@ foreach {prefix box} $lane_regions {
     [expr {int([$core xMin] + $x1 * [$core dx])}] [expr {int([$core yMin] + $y1 * [$core dy])}]
   set group [odb::dbGroup_create $region $name]
   set members 0
+  set area 0.0
   dict for {inst prefixes} $owner {
     if {$prefixes eq [list $prefix]} {
       $group addInst $inst
       incr members
+      set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
     }
   }
-  puts "region $name: $members cells"
+  puts [format "region %s: %d cells, %.1f%% full" $name $members \
+    [expr {100 * $area / (($x1 - $x0) * [$core dx] * ($y1 - $y0) * [$core dy])}]]
 }
 
 # GLOBAL PLACEMENT
