@@ -7,7 +7,7 @@ foreach lef $cell_lefs {
 }
 read_def $::env(DEF_FILE)
 
-# Cells and pins only: the grid and the stacks under it hide the placement.
+# Cells and regions only: the grid and the stacks under it hide the placement.
 set options {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} {
