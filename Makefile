@@ -101,9 +101,17 @@ ci-level:
 	echo "$$passed $$failed" > $(LEVEL_DIR)/ci.count; \
 	test $$failed -eq 0
 
+# The two levels run side by side, each on four threads, and each prints its output when it is done.
+CI_THREADS ?= 4
+
+ci-run-%:
+	rm -f build/$*/ci.count
+	mkdir -p build/$*
+	$(MAKE) --no-print-directory ci-level LEVEL=$* THREADS=$(CI_THREADS)
+
 ci:
 	status=0; start=$$(date +%s); \
-	for level in $(LEVELS); do mkdir -p build/$$level; rm -f build/$$level/ci.count; $(MAKE) --no-print-directory ci-level LEVEL=$$level || status=1; done; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-run-,$(LEVELS)) || status=1; \
 	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
 	exit $$status
