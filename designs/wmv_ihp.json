@@ -47,7 +47,6 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
     "plusargs": [
       "+test=workload"
     ]
