@@ -4,7 +4,8 @@ read_stage floorplan
 set block [ord::get_db_block]
 
 # LANE REGIONS
-# A lane takes its registers and the logic that feeds only them; the tap input band may still pass under it.
+# A lane takes its registers and the logic that feeds only them. Its column starts above the band of input
+# registers, because the placer keeps other cells out of a region.
 proc fanin_cone {prefix} {
   set cells [dict create]
   set todo {}
