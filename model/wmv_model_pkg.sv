@@ -572,6 +572,8 @@ package wmv_model_pkg;
     real access_time;
     int access_reset_count;
     logic [31:0] access_rdata;
+    logic [31:0] access_rdata_other;             // also accepted: an empty log may read its old fields or 0
+    bit access_met_fault;                        // a fault reached freeze control at the access edge
 
     string order_issue;                          // set when a free order changes an outcome
 
@@ -637,7 +639,8 @@ package wmv_model_pkg;
       if (access_state != other.access_state || order_issue != other.order_issue)
         return 0;
       if (access_state == ACCESS_DONE
-          && (access_rdata != other.access_rdata || access_reset_count != other.access_reset_count))
+          && (access_rdata != other.access_rdata || access_rdata_other != other.access_rdata_other
+              || access_reset_count != other.access_reset_count))
         return 0;
       if (edge_number - cfg_write_edge <= TAP_AGE + 2 || edge_number - other.cfg_write_edge <= TAP_AGE + 2)
         if (cfg_before != other.cfg_before || cfg_write_edge != other.cfg_write_edge)
@@ -683,6 +686,10 @@ package wmv_model_pkg;
         access_time = now;
         access_reset_count = reset_count;
         access_rdata = access.write ? 32'd0 : read(access.addr);
+        access_rdata_other = access_rdata;
+        if (!access.write && !log_entry.full && (access.addr == REG_LOG_KIND || access.addr == REG_LOG_WHERE))
+          access_rdata_other = 32'd0;
+        access_met_fault = 0;
         if (access.write && access.addr == REG_COMMAND) begin
           clear_freeze = access.wdata[0];
           rearm = access.wdata[1];
@@ -755,6 +762,8 @@ package wmv_model_pkg;
       else if (clear_freeze)
         freeze_state = 1'b0;
       fault_state = any_fault;
+      if (perform)
+        access_met_fault = any_fault;
 
       // first-fault log: record first, then the lowest lane
       if (rearm)
@@ -813,6 +822,9 @@ package wmv_model_pkg;
     real access_start;                           // cfg_clk edge that sampled the request
     real access_cutoff;                          // last clk edge that may still perform a dropped access
     bit access_dropped;
+    bit access_tight;                            // no reset near the access: W is 3 or 4 clk edges after C0
+    int access_edges;                            // clk edges since C0
+    bit access_saw_reset;
     real reset_end;                              // last edge of the latest clk reset
     string order_issue;
     int most_histories;
@@ -850,7 +862,15 @@ package wmv_model_pkg;
       last = inputs.step(pins);
       if (last.in_reset)
         reset_end = now;
-      may_perform = access_open && !last.in_reset && now > access_start && (!access_dropped || now <= access_cutoff);
+      if (access_open && now > access_start) begin
+        access_edges++;
+        if (last.in_reset || pins.rst_n !== 1'b1)
+          access_saw_reset = 1;
+      end
+      // the request needs two clk edges to pass the synchronizer; one edge of margin either side
+      may_perform = access_open && !last.in_reset && access_edges >= 2
+                    && (!access_tight || access_saw_reset || access_edges <= 5)
+                    && (!access_dropped || now <= access_cutoff);
       foreach (history[i]) begin
         if (may_perform && history[i].access_state == ACCESS_PENDING) begin
           wmv_control_model twin;
@@ -895,11 +915,14 @@ package wmv_model_pkg;
     endfunction
 
     // The cfg_clk edge that samples a new request.
-    function void open_access(logic write, logic [5:0] addr, logic [31:0] wdata, real now);
+    function void open_access(logic write, logic [5:0] addr, logic [31:0] wdata, real now, bit tight);
       access = '{active: 1'b1, write: write, addr: addr, wdata: wdata};
       access_open = 1;
       access_dropped = 0;
       access_start = now;
+      access_tight = tight;
+      access_edges = 0;
+      access_saw_reset = 0;
       foreach (history[i])
         history[i].access_state = ACCESS_PENDING;
     endfunction
@@ -924,12 +947,15 @@ package wmv_model_pkg;
         return $sformatf("reg_rdata %08h after a write", rdata);
       foreach (history[i]) begin
         wmv_control_model h;
+        bit erased;
         h = history[i];
         if (h.access_state != ACCESS_DONE || h.access_time >= now)
           continue;
-        if (h.access_reset_count != inputs.reset_count && !inputs.resetting && now > reset_end)
+        erased = h.access_reset_count != inputs.reset_count;
+        if (erased && !inputs.resetting && now > reset_end)
           continue;
-        if (!access.write && h.access_rdata != rdata) begin
+        // a read caught by a clk reset may also return 0
+        if (!access.write && h.access_rdata != rdata && h.access_rdata_other != rdata && !(erased && rdata == 32'd0)) begin
           seen = {seen, $sformatf(" %08h", h.access_rdata)};
           continue;
         end
@@ -960,6 +986,14 @@ package wmv_model_pkg;
       if (kept.size() == 0)
         return 0;
       history = kept;
+      return 1;
+    endfunction
+
+    // Every remaining history performed the last access at an edge where a fault reached freeze control.
+    function bit access_met_fault();
+      foreach (history[i])
+        if (!history[i].access_met_fault)
+          return 0;
       return 1;
     endfunction
 
