@@ -119,10 +119,10 @@ set_output_delay {*}$register_clock -min 0 $cfg_scan_output
 
 # CLOCK CROSSINGS
 # The register port passes its request and acknowledge levels between clk and cfg_clk through two-flop synchronizers.
-# Address, write data and read data cross as held words that those levels qualify. A synchronized level takes at least
-# two edges of its receiving clock, which are more than one clk period apart, so a crossing path that settles within
-# one clk period, clock latency left out, is stable before it is used. The clocks have no phase relation, so hold is
-# not checked on these paths.
+# Address, write data and read data cross as held words that those levels qualify. A level and its word leave at the
+# same edge, and the level is seen no earlier than the second receiving edge after that, a full receiving period and
+# so at least one clk period later. A crossing path that settles within one clk period, clock latency left out, is
+# therefore stable before it is used. The clocks have no phase relation, so hold is not checked on these paths.
 set clk_registers [all_registers -clock clk]
 set cfg_registers [all_registers -clock cfg_clk]
 # Request level and held request (address, write data, write bit) into the clk side, bounded to one clk period.
