@@ -23,3 +23,9 @@ PNR ?= laypnr -no_init -exit
 
 # TOOL VERSIONS
 tool_versions = for tool in gatesyn laypnr poppy eqcheck; do printf '%s: ' $$tool; $$tool --version 2>&1 | head -1; done
+
+# SIMULATION
+# $(call simulate,FILELIST,TOP,PLUSARGS): four-state run of a file list (cell models with -v), specify blocks off;
+# exits non-zero on $error or a failed assertion.
+SIM_THREADS ?= 4
+simulate = poppy sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(3)
