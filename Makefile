@@ -21,6 +21,7 @@ include tools/tools.mk
 FLOW_SDC := $(SDC)
 NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
+-include checks/sim.mk
 
 .PHONY: help synth synth-all eqcheck signoff-function early ci ci-level signoff signoff-level versions
 .PHONY: ci-place ci-layout-check signoff-layout signoff-scripts
