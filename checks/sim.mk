@@ -3,7 +3,7 @@ PYTHON ?= python3
 LIMITS = signoff/$(LEVEL).limits.toml
 clock_period = $(shell $(PYTHON) checks/scan_flush/clock_period.py $(LIMITS) $(1) $(2))
 
-.PHONY: scan-flush scan-flush-selftest
+.PHONY: scan-flush scan-flush-selftest reset-x reset-x-selftest
 
 # CELL MODELS
 # A run-time copy of the kit's cell models, with a clock-to-output delay on every flop.
@@ -44,6 +44,43 @@ scan-flush-selftest: $(CELL_MODELS)
 	    echo "SELFTEST FAIL $$case: the flush passed"; failed=1; \
 	  else \
 	    grep -E '^(FAIL|SCAN FLUSH)' $$work.log || true; echo "SELFTEST PASS $$case: the flush failed"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# RESET TO KNOWN OUTPUTS
+# The RTL with the kit's clock gate, the synthesized netlist and the placed netlist, each from an unknown start.
+RESET_WORK ?= $(SIM_DIR)/$(LEVEL)/reset_x
+RESET_SYNTH_NETLIST ?= $(SYNTH_DIR)/wmv.v
+RESET_PLACED_NETLIST ?= $(LEVEL_DIR)/place/placed.v
+
+# $(call reset_x,NAME,WORK,SOURCES)
+define reset_x
+	clk_ns=$(call clock_period,clk,func); cfg_ns=$(call clock_period,cfg_clk,func); \
+	{ test -n "$$clk_ns" && test -n "$$cfg_ns" || { echo "no clock periods in $(LIMITS)"; false; }; } && \
+	$(PYTHON) checks/reset_x/run_reset_x.py --name "$(LEVEL) $(1)" --models $(CELL_MODELS) --work $(2) \
+	  --sources $(3) -- $(call simulate,$(2)/files.f,reset_x_tb,+clk_ns=$$clk_ns +cfg_ns=$$cfg_ns)
+endef
+
+reset-x: $(CELL_MODELS)
+	@failed=0; \
+	$(call reset_x,rtl,$(RESET_WORK)/rtl,$(RTL)) || failed=1; \
+	$(call reset_x,synthesized,$(RESET_WORK)/synth,$(RESET_SYNTH_NETLIST)) || failed=1; \
+	$(call reset_x,placed,$(RESET_WORK)/placed,$(RESET_PLACED_NETLIST)) || failed=1; \
+	test $$failed -eq 0
+
+# Each RTL copy with one reset taken away must fail.
+RESET_SPOILS := freeze_without_reset log_full_without_reset control_gate_without_reset
+
+reset-x-selftest: $(CELL_MODELS)
+	@failed=0; \
+	for case in $(RESET_SPOILS); do \
+	  work=$(RESET_WORK)_selftest/$$case; \
+	  $(PYTHON) checks/reset_x/spoil_rtl.py $$case $$work/rtl $(RTL) || { failed=1; continue; }; \
+	  if ($(call reset_x,$$case,$$work,$(addprefix $$work/rtl/,$(notdir $(RTL))))) > $$work.log 2>&1; then \
+	    echo "SELFTEST FAIL $$case: the check passed"; failed=1; \
+	  else \
+	    grep -E '^ *(FAIL|unknown)|^RESET X' $$work.log || true; echo "SELFTEST PASS $$case: the check failed"; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
