@@ -1,4 +1,6 @@
 package wmv_model_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // SIZES AND LATENCIES
   localparam int LANES = 2;

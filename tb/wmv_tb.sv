@@ -26,10 +26,10 @@ interface wmv_tb_pins;
 endinterface
 
 module wmv_tb;
-  import wmv_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import wmv_model_pkg::*;
 
   wmv_tb_pins pins ();
 
@@ -104,15 +104,17 @@ module wmv_tb;
 
     // FAILURES
     task automatic fail(string text);
-      errors++;
-      $display("ERROR at %0t ps (clk edge %0d): %s", $time * 1000, clk_edges, text);
-      if (errors >= 10)
-        finish_bench();
+      fail_now(text);
     endtask
 
+    // Stops the run after a few errors, since the later ones mostly follow from the first.
     function automatic void fail_now(string text);
       errors++;
-      $display("ERROR at %0t ps (clk edge %0d): %s", $time * 1000, clk_edges, text);
+      $display("ERROR at %0.3f ns (clk edge %0d): %s", $realtime, clk_edges, text);
+      if (errors >= 12) begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $fatal(1, "BENCH FAIL");
+      end
     endfunction
 
     // CLK SIDE CHECKS
@@ -652,11 +654,12 @@ module wmv_tb;
         fail_now("register access still open at the end");
       $display("register port: %0d acknowledges, %0d dropped by cfg reset, %0d latency checks, %0d chained, at most %0d histories",
                acks, drops, tight_checks, chained_checks, most_histories);
-      if (errors == 0)
+      if (errors == 0) begin
         $display("BENCH PASS");
-      else
-        $display("BENCH FAIL (%0d errors)", errors);
-      $finish;
+        $finish;
+      end
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "BENCH FAIL");
     endtask
 
     // TESTS
@@ -1112,6 +1115,10 @@ module wmv_tb;
       wait_request(id, ignored);
       if (model.access_met_fault())
         same_edge_hits[command]++;
+      // the log and freeze state that the edge left
+      read_reg(REG_STATUS, ignored);
+      read_reg(REG_LOG_KIND, ignored);
+      read_reg(REG_LOG_WHERE, ignored);
     endtask
 
     task automatic test_review_cases();
@@ -1332,6 +1339,25 @@ module wmv_tb;
       configure(REG_FREEZE_LIMIT, 1);
       configure(REG_AREA_MAX, 32'h7FFF_FFFF);
       clear_all();
+
+      // a SEED write while beats step the LFSR at every edge: the write wins over the step
+      tiles.delete();
+      for (int index = 0; index < 4; index++)
+        tiles.push_back(make_tile(index, grid_vertex(index, 4), int'($urandom_range(31)), 32));
+      fork
+        send_tiles(tiles);
+        begin
+          while (!(beats_sent >= 20)) next_cycle();
+          write_reg(REG_SEED, 32'h0000_BEEF);
+        end
+      join
+      drain();
+      // one history per possible write edge remains until the sampler is read
+      read_reg(REG_SAMPLER, value);
+      read_reg(REG_SEED, value);
+      if (value !== 32'hBEEF)
+        fail("seed written in traffic");
+      configure(REG_SEED, 32'hACE1);
 
       // a SEED write between beats: the first beat after it takes r from the seed
       configure(REG_SEED, 32'h1234);
