@@ -48,7 +48,15 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=record_faults",
+      "+test=pixel_faults",
+      "+test=boundaries",
+      "+test=review_cases",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
