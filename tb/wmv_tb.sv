@@ -654,12 +654,14 @@ module wmv_tb;
         fail_now("register access still open at the end");
       $display("register port: %0d acknowledges, %0d dropped by cfg reset, %0d latency checks, %0d chained, at most %0d histories",
                acks, drops, tight_checks, chained_checks, most_histories);
+      // the simulator may run on past $finish to the end of the time step, so nothing follows it
       if (errors == 0) begin
         $display("BENCH PASS");
         $finish;
+      end else begin
+        $display("BENCH FAIL (%0d errors)", errors);
+        $fatal(1, "BENCH FAIL");
       end
-      $display("BENCH FAIL (%0d errors)", errors);
-      $fatal(1, "BENCH FAIL");
     endtask
 
     // TESTS
