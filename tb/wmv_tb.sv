@@ -994,6 +994,19 @@ module wmv_tb;
       configure(REG_TOLERANCE, 32'd0);
       pixel_case("channel R by 1", fault_at(INJECT_CHANNEL, TARGET_LANE + 1, 1, 2), 6'b100000, 1);
 
+      // every vertex at -2048 pixels: the address -2049 is outside the signed 12-bit range and never
+      // matches, not even the tap address that has its low 12 bits
+      configure(REG_CONTROL, 32'h76);
+      begin
+        tile_t special;
+        special = make_tile(1, make_vertex(-32768, -32768, -32768, -32768, -32768, -32768, -32768, -32768));
+        send_frame_with(3, 16, 1, special);
+      end
+      expect_counts(0, 16 * LANES, 3 * 16 * LANES, "address below the 12-bit range");
+      expect_masked(REG_LOG_KIND, 32'h8000_003F, 32'h8000_0010, "address below the 12-bit range");
+      clear_all();
+      configure(REG_CONTROL, 32'h7E);
+
       // a pixel that neither lane samples is not checked
       pixel_case("unsampled pixel", fault_at(INJECT_CHANNEL, TARGET_LANE + LANES, 50, 0), 6'b000000, 0);
 
@@ -1084,11 +1097,18 @@ module wmv_tb;
       expect_reg(REG_PREV_PIXEL_CHECKS, 4 * 32 * LANES, "tiles 0 and 5 to 7");
       expect_counts(0, 0, 2 * 32 * LANES, "tiles 3 and 4");
 
-      // frames of one short tile, each next record with the first beat
+      // frames of one short tile, each next record with the first beat, while STATUS and the
+      // counts are read across the frame starts
       tiles.delete();
-      for (int frame = 0; frame < 8; frame++)
+      for (int frame = 0; frame < 40; frame++)
         tiles.push_back(make_tile(0, grid_vertex(frame, 8), 0, 1 + frame % 3));
-      send_tiles(tiles);
+      fork
+        send_tiles(tiles);
+        for (int k = 0; k < 6; k++) begin
+          read_reg(REG_STATUS, value);
+          read_reg(REG_PREV_PIXEL_CHECKS, value);
+        end
+      join
       drain();
       // late lane events of a frame may count into the frame after next, which the model follows
       expect_masked(REG_STATUS, 32'h3, 32'h0, "one-tile frames");
@@ -1342,6 +1362,19 @@ module wmv_tb;
       configure(REG_AREA_MAX, 32'h7FFF_FFFF);
       clear_all();
 
+      // a limit of 0 acts as 1
+      configure(REG_FREEZE_LIMIT, 0);
+      tiles.delete();
+      tiles.push_back(make_tile(0, grid_vertex(0, 4), 0, 16));
+      beats_sent = 0;
+      inject_beat[5] = fault_at(INJECT_CHANNEL, TARGET_LANE + 1, 1, 2);
+      send_tiles(tiles);
+      drain();
+      inject_beat.delete();
+      expect_masked(REG_STATUS, 32'h1, 32'h1, "limit 0");
+      configure(REG_FREEZE_LIMIT, 1);
+      clear_all();
+
       // a SEED write while beats step the LFSR at every edge: the write wins over the step
       tiles.delete();
       for (int index = 0; index < 4; index++)
@@ -1376,20 +1409,28 @@ module wmv_tb;
     endtask
 
     // RESETS
+    // Tiles anywhere in the coordinate range, from tile 0 or from a random index.
     task automatic random_traffic(int tiles_count, int fault_every);
       tile_t tiles [$];
       int first;
-      first = int'($urandom_range(3));
+      int origin_x;
+      int origin_y;
+      first = $urandom_range(1) ? 0 : int'($urandom_range(65535 - tiles_count));
+      origin_x = int'($urandom_range(3940)) - 2040;
+      origin_y = int'($urandom_range(3940)) - 2040;
       for (int index = 0; index < tiles_count; index++) begin
         tile_t t;
-        t = make_tile(first + index, jitter_vertex(grid_vertex(first + index, 8), 16), int'($urandom_range(31)), 32);
+        t = make_tile(first + index, jitter_vertex(square(origin_x + 16 * (index % 8), origin_y + 16 * (index / 8)), 16),
+                      int'($urandom_range(31)), 32);
         t.gap = int'($urandom_range(10));
+        if (fault_every > 0 && $urandom_range(7) == 0)
+          t.crc ^= 32'h1 << $urandom_range(31);
         tiles.push_back(t);
       end
       if (fault_every > 0)
         for (int beat = 0; beat < tiles_count * 32; beat += fault_every)
           inject_beat[beats_sent + beat + int'($urandom_range(fault_every - 1))] =
-            fault_at(INJECT_CHANNEL, int'($urandom_range(8)), 1 + int'($urandom_range(9)), int'($urandom_range(2)));
+            fault_at(INJECT_ADDRESS_X + int'($urandom_range(2)), int'($urandom_range(8)), 1 + int'($urandom_range(9)), int'($urandom_range(2)));
       send_tiles(tiles);
     endtask
 
@@ -1474,20 +1515,44 @@ module wmv_tb;
           expect_counts(0, 0, 16 * LANES, "record at D3");
       end
 
-      // cfg side: a request sampled at D3 of the cfg reset is taken
-      @(negedge vif.cfg_clk);
-      vif.cfg_rst_n = 1'b0;
-      #(real'(reset_ps) / 1000.0);
-      @(negedge vif.cfg_clk);
-      vif.cfg_rst_n = 1'b1;
-      @(negedge vif.cfg_clk);
-      begin
+      // cfg side, alone and with the clk reset: a request sampled at D3 is taken, and a request
+      // raised during the reset and held is taken at D3
+      for (int both = 0; both < 2; both++) begin
         longint d3;
+        @(negedge vif.cfg_clk);
+        vif.cfg_rst_n = 1'b0;
+        if (both)
+          vif.rst_n = 1'b0;
+        #(real'(reset_ps) / 1000.0);
+        @(negedge vif.cfg_clk);
+        vif.cfg_rst_n = 1'b1;
+        vif.rst_n = 1'b1;
+        @(negedge vif.cfg_clk);
         d3 = cfg_edges + 2;
         id = post(0, REG_ID, 0, d3);
         wait_request(id, value);
         if (value !== ID_VALUE || access_c0 != d3)
           fail($sformatf("request at cfg D3 (edge %0d) taken at %0d", d3, access_c0));
+        settle();
+        wait_port_idle();
+
+        @(negedge vif.cfg_clk);
+        vif.cfg_rst_n = 1'b0;
+        if (both)
+          vif.rst_n = 1'b0;
+        repeat (4) @(negedge vif.cfg_clk);
+        id = post(1, REG_TOLERANCE, 32'h55);
+        #(real'(reset_ps) / 1000.0);
+        @(negedge vif.cfg_clk);
+        vif.cfg_rst_n = 1'b1;
+        vif.rst_n = 1'b1;
+        d3 = cfg_edges + 3;
+        wait_request(id, value);
+        if (access_c0 != d3)
+          fail($sformatf("request held through the cfg reset taken at edge %0d, D3 is %0d", access_c0, d3));
+        settle();
+        expect_reg(REG_TOLERANCE, 32'h55, "write held through the cfg reset");
+        configure(REG_TOLERANCE, 0);
       end
 
       // clk side: a request raised during the clk reset is performed after it
@@ -1568,25 +1633,47 @@ module wmv_tb;
     endtask
 
     // RANDOM
+    // Random settings between rounds of random traffic, with reads and commands in traffic and now
+    // and then a reset of either kind.
     task automatic test_random();
       logic [31:0] value;
-      for (int round = 0; round < 6; round++) begin
+      for (int round = 0; round < 12; round++) begin
         configure(REG_FREEZE_LIMIT, $urandom_range(4));
         configure(REG_TOLERANCE, {2'b00, 10'($urandom_range(3)), 10'($urandom_range(3)), 10'($urandom_range(3))});
-        configure(REG_CONTROL, 32'h7E & ~(32'($urandom_range(3)) << 5) | 32'($urandom_range(1)));
+        configure(REG_CONTROL, 32'h7E & ~(32'($urandom_range(7)) << 4) | 32'($urandom_range(3) == 0));
+        if ($urandom_range(2) == 0) begin
+          configure(REG_AREA_MIN, 32'(65536 - 2500 + $urandom_range(2500)));
+          configure(REG_AREA_MAX, 32'(65536 + $urandom_range(2500)));
+        end else begin
+          configure(REG_AREA_MIN, 32'h8000_0000);
+          configure(REG_AREA_MAX, 32'h7FFF_FFFF);
+        end
+        if ($urandom_range(3) == 0)
+          configure(REG_SEED, $urandom_range(3) == 0 ? 32'd0 : $urandom);
+        beats_sent = 0;
         fork
-          random_traffic(8, 50);
+          random_traffic(4 + $urandom_range(8), 20 + $urandom_range(60));
           begin
-            for (int k = 0; k < 10; k++) begin
-              idle(int'($urandom_range(10, 40)));
+            int reads;
+            reads = $urandom_range(3, 10);
+            for (int k = 0; k < reads; k++) begin
+              idle(int'($urandom_range(5, 40)));
               read_reg(6'($urandom_range(8, 22)), value);
             end
             if ($urandom_range(1))
               write_reg(REG_COMMAND, $urandom_range(1, 3));
+            if ($urandom_range(3) == 0) begin
+              idle(int'($urandom_range(40)));
+              pulse_reset($urandom_range(1), $urandom_range(1), reset_ps + $urandom_range(1) * $urandom_range(20000));
+            end
           end
         join
         inject_beat.delete();
         drain();
+        settle();
+        wait_port_idle();
+        for (int addr = 8; addr <= 22; addr++)
+          read_reg(6'(addr), value);
       end
     endtask
 
