@@ -29,7 +29,7 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
 	@echo "make eqcheck LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
-	@echo "make signoff-function LEVEL=..         sign-off lock, design and bench"
+	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs, both levels"
 	@echo "make signoff                           every level from RTL to sign-off"
@@ -57,8 +57,11 @@ eqcheck: $(SYNTH_DIR)/wmv.v
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 4
 
+# Mutants join lock, design and bench now that the testbench passes; coverage joins them at RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff_function/$(LEVEL)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff_function/$(LEVEL)
 
 # Constraints and taps on a placed DEF, in every mode and corner.
 EARLY_DEF ?= $(LEVEL_DIR)/place/gp.def
