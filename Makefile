@@ -122,22 +122,29 @@ ci:
 	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
 	exit $$status
 
-# Whole flow and sign-off of every level, outside CI. The layout flow provides the route target and the GDS; the
-# project's own scripts follow the command.
-SIGNOFF_LAYOUT_TARGET ?= route
+# Whole flow and sign-off of every level, outside CI: the layout to GDS, the sign-off command, the equivalence check
+# of the final netlist and the project's own scripts (placed design, scan flush, four-state reset).
+SIGNOFF_LAYOUT_TARGET ?= layout
+SIGNOFF_SCRIPTS ?= check-place scan-flush reset-x
+FINAL_NETLIST ?= $(LEVEL_DIR)/final/wmv.v
 
 signoff-layout: $(SYNTH_DIR)/wmv.v
 	$(MAKE) $(SIGNOFF_LAYOUT_TARGET) LEVEL=$(LEVEL)
 
 signoff-scripts:
-	$(MAKE) check-place LEVEL=$(LEVEL)
+	$(MAKE) eqcheck LEVEL=$(LEVEL) EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(LEVEL_DIR)/eqcheck_final
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script LEVEL=$(LEVEL); done
 
 signoff-level: signoff-layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL)
-	$(MAKE) signoff-scripts LEVEL=$(LEVEL)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
+	exit $$status
 
 signoff:
-	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level; done
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	exit $$status
 
 versions:
 	@$(tool_versions)

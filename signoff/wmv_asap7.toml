@@ -3,8 +3,8 @@ design = "designs/wmv_asap7.json"
 
 [files]
 synth = "build/wmv_asap7/synth/wmv.v"
-def = "build/wmv_asap7/route/routed.def"
-gds = "build/wmv_asap7/route/wmv.gds"
+def = "build/wmv_asap7/final/wmv.def"
+gds = "build/wmv_asap7/final/wmv.gds"
 
 # MODES
 [[mode]]

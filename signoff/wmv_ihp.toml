@@ -3,8 +3,8 @@ design = "designs/wmv_ihp.json"
 
 [files]
 synth = "build/wmv_ihp/synth/wmv.v"
-def = "build/wmv_ihp/route/routed.def"
-gds = "build/wmv_ihp/route/wmv.gds"
+def = "build/wmv_ihp/final/wmv.def"
+gds = "build/wmv_ihp/final/wmv.gds"
 
 # MODES
 [[mode]]
