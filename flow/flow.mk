@@ -1,13 +1,20 @@
 LEVEL ?= wmv_asap7
 PNR ?= openroad -no_init -exit
 VIEWER ?= openroad -no_init -exit
+KLAYOUT ?= klayout
 PYTHON ?= python3
 THREADS ?= 8
 
 LEVEL_DIR ?= build/$(LEVEL)
 PLACE_DIR := $(LEVEL_DIR)/place
+CTS_DIR := $(LEVEL_DIR)/cts
+ROUTE_DIR := $(LEVEL_DIR)/route
+ECO_DIR := $(LEVEL_DIR)/eco
+FINAL_DIR := $(LEVEL_DIR)/final
 REPORT_DIR := $(LEVEL_DIR)/reports
 LOG_DIR := $(LEVEL_DIR)/logs
+STRAP_LAYERS_wmv_asap7 := M8 M9 V8
+STRAP_LAYERS_wmv_ihp := TopMetal1 TopMetal2 TopVia1 TopVia2
 NETLIST ?= $(LEVEL_DIR)/synth/wmv.v
 FLOW_SDC ?= constraints/wmv.sdc
 
@@ -16,7 +23,9 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/pin_order.txt $(COMMON) flow/scr
   $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)/tracks.tcl)
 PLACE_INPUTS := $(FLOW_SDC) $(COMMON) flow/$(LEVEL)/place.tcl
 
-export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR REPORT_DIR
+ROUTE_INPUTS := $(PLACE_INPUTS) flow/scripts/clock_report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl
+
+export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR REPORT_DIR
 
 # STAMPS
 # A stage is redone when the content of its inputs changes: its stamp holds the checksum of the
@@ -28,6 +37,7 @@ define write_stamp
 endef
 
 .PHONY: FORCE floorplan place-gp clone place picture check-floorplan check-place check-selftest
+.PHONY: cts global-route route eco gds layout route-picture
 FORCE:
 
 $(PLACE_DIR)/floorplan.md5: $(NETLIST) FORCE
@@ -41,6 +51,21 @@ $(PLACE_DIR)/clone.md5: $(PLACE_DIR)/gp.odb FORCE
 
 $(PLACE_DIR)/placed.md5: $(PLACE_DIR)/clone.odb FORCE
 	$(call write_stamp,$(PLACE_DIR)/clone.def $(PLACE_INPUTS) flow/scripts/detail_place.tcl,$(LEVEL))
+
+$(CTS_DIR)/cts.md5: $(PLACE_DIR)/placed.odb FORCE
+	$(call write_stamp,$(PLACE_DIR)/placed.def $(ROUTE_INPUTS) flow/scripts/cts.tcl,$(LEVEL))
+
+$(ROUTE_DIR)/grt.md5: $(CTS_DIR)/cts.odb FORCE
+	$(call write_stamp,$(CTS_DIR)/cts.def $(ROUTE_INPUTS) flow/scripts/global_route.tcl,$(LEVEL))
+
+$(ROUTE_DIR)/routed.md5: $(ROUTE_DIR)/grt.odb FORCE
+	$(call write_stamp,$(ROUTE_DIR)/grt.def $(ROUTE_INPUTS) flow/scripts/detail_route.tcl,$(LEVEL))
+
+$(ECO_DIR)/eco.md5: $(ROUTE_DIR)/routed.odb FORCE
+	$(call write_stamp,$(ROUTE_DIR)/routed.def $(ROUTE_INPUTS) flow/scripts/eco.tcl flow/$(LEVEL)/eco.tcl,$(LEVEL))
+
+$(FINAL_DIR)/final.md5: $(ECO_DIR)/eco.odb FORCE
+	$(call write_stamp,$(ECO_DIR)/eco.def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py,$(LEVEL))
 
 # STAGES
 define run_stage
@@ -61,10 +86,34 @@ $(PLACE_DIR)/clone.odb: $(PLACE_DIR)/clone.md5
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/placed.md5
 	$(call run_stage,detail_place)
 
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/cts.md5
+	$(call run_stage,cts)
+
+$(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/grt.md5
+	$(call run_stage,global_route)
+
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/routed.md5
+	$(call run_stage,detail_route)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.md5
+	$(call run_stage,eco)
+
+# The final stage writes the database, DEF and netlist under fixed names, then merges the cells' GDS into the DEF.
+$(FINAL_DIR)/wmv.gds: $(FINAL_DIR)/final.md5
+	$(call run_stage,final)
+	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd inputs=$(FINAL_DIR)/gds_inputs.txt > $(LOG_DIR)/merge_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/merge_gds.log; rm -f $@; exit 1; }
+
 floorplan: $(PLACE_DIR)/floorplan.odb
 place-gp: $(PLACE_DIR)/gp.odb
 clone: $(PLACE_DIR)/clone.odb
 place: $(PLACE_DIR)/placed.odb
+cts: $(CTS_DIR)/cts.odb
+global-route: $(ROUTE_DIR)/grt.odb
+route: $(ROUTE_DIR)/routed.odb
+eco: $(ECO_DIR)/eco.odb
+gds: $(FINAL_DIR)/wmv.gds
+layout: gds
 
 # PICTURE AND CHECKS
 # The picture is drawn by the viewer from the DEF; it stays small enough to be committed.
@@ -72,6 +121,12 @@ picture: $(PLACE_DIR)/placed.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACE_DIR)/placed.def IMAGE=doc/images/$(LEVEL)_place.png IMAGE_WIDTH=480 \
 	  $(VIEWER) flow/scripts/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# The routed picture shows the signal layers; the supply straps above them are hidden.
+route-picture: $(FINAL_DIR)/wmv.gds
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/wmv.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_WIDTH=480 \
+	  HIDDEN_LAYERS="$(STRAP_LAYERS_$(LEVEL))" $(VIEWER) flow/scripts/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1
 
 # The floorplan check in CI reads the floorplan and the globally placed design with its chains.
 check-floorplan: $(PLACE_DIR)/gp.odb

@@ -20,21 +20,31 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {dir ""}} {
   global place_dir
-  read_db $place_dir/$stage.odb
+  if {$dir eq ""} {
+    set dir $place_dir
+  }
+  read_db $dir/$stage.odb
   read_constraints
 }
 
 proc read_constraints {} {
-  global rc_script dont_use
+  global rc_script dont_use clock_wire_layer
   read_sdc $::env(FLOW_SDC)
   source $rc_script
+  if {[info exists clock_wire_layer] && $clock_wire_layer ne ""} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
   set_dont_use $dont_use
 }
 
-proc write_stage {stage} {
+proc write_stage {stage {dir ""}} {
   global place_dir
-  write_db $place_dir/$stage.odb
-  write_def $place_dir/$stage.def
+  if {$dir eq ""} {
+    set dir $place_dir
+  }
+  file mkdir $dir
+  write_db $dir/$stage.odb
+  write_def $dir/$stage.def
 }

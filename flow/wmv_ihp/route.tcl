@@ -1,0 +1,15 @@
+# GLOBAL ROUTE
+# Metal2 carries the cells' pin access, so it keeps most room back; Metal3 less, the upper layers little.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grt_setup_floor -0.1                 ;# ns of slow-corner setup slack below which detailed routing waits
+
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                    ;# percent below the allowed ratios
+
+# EXTRACTION
+set rcx_rules $platform/rcx_patterns.rules
+
+# FILL
+# Plain fill only: decap cells break the Metal1 spacing rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
