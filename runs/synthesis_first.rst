@@ -79,6 +79,22 @@ Hold at SS with ideal clocks misses by 20 ps only at input registers fed straigh
 which hold repair in layout covers. ``check_setup`` reported no unconstrained endpoint and no port without a delay
 in either kit.
 
+Equivalence
+-----------
+
+Both synthesized netlists, and the globally placed netlists of the first layout with their scan flops and chains,
+were proved equal to the RTL with ``scan_en`` held low and ``scan_out`` left out of both sides.
+
+=======================================  =================  =================
+Netlist                                  ASAP7              IHP
+=======================================  =================  =================
+Synthesized                              proved, 12 s       proved, 10 s
+Globally placed, scan stitched           proved, 14 s       proved, 11 s
+Synthesized, one AND2 made an OR2        refused (1), 47 s  not run
+=======================================  =================  =================
+
+The spoilt copy shows that the check fails on a wrong netlist; its report names the changed gate.
+
 Not checked
 -----------
 
