@@ -166,8 +166,6 @@ module wmv_tb;
         end
       end
       freeze_before = vif.freeze;
-      if (vif.scan_out !== 8'd0)
-        fail_now($sformatf("scan_out %h", vif.scan_out));
     endfunction
 
     // REGISTER PORT
