@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source $flow_dir/$level/clock.tcl
+source $flow_dir/$level/route.tcl
 set cts_dir $::env(CTS_DIR)
 read_stage placed
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -84,7 +85,7 @@ report_clock_tree $report_dir/cts_tree_built.rpt
 report_slack_table $report_dir/cts_slack_built.rpt
 
 # REPAIR
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,6 +4,21 @@ read_stage clone
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. The buffers are kept through later repairs, which would
+# otherwise remove some and leave the port wired straight to logic.
+set block [ord::get_db_block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell $buffer_master
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPAIR AT THE SLOW CORNER
 # Both corners are loaded, so sizing keeps the fast corner's limits too.
 repair_design

@@ -30,81 +30,86 @@ extract before
 report_slack_table $report_dir/eco_slack_before.rpt
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set limits [limit_misses]
-puts [format "before the ECO: setup %.4f, hold %.4f, %d limit misses" $setup_worst $hold_worst $limits]
+puts [format "before the ECO: setup %.4f, hold %.4f, %d limit misses" $setup_worst $hold_worst [limit_misses]]
 
-if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
-  set block [ord::get_db_block]
-
-  # cells as they stand: master, place and nets
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+# Cells as they stand: master, place and nets. Fill is left out, since it is taken up and put back.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    continue
   }
-
-  # REPAIR
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-
-  # Unchanged cells are locked while the new and resized ones are legalized.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 
-  # Wires of every net at a new, resized, moved or removed cell are taken up and routed again.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $state} {
-      dict unset before $name
+# REPAIR
+# The repairs keep the limits' margins and aim past the misses; where nothing misses they change no cell.
+remove_fillers
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net at a new, resized, moved or removed cell are taken up and routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name]} {
+    set same [expr {[lrange [dict get $before $name] 0 1] eq $state}]
+    dict unset before $name
+    if {$same} {
       continue
     }
-    if {[dict exists $before $name]} {
-      dict unset before $name
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
-      }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [[$iterm getNet] getName] 1
     }
   }
-  dict for {name state} $before {
-    foreach net [lindex $state 2] {
-      dict set touched $net 1
-    }
+}
+dict for {name state} $before {
+  incr changed
+  foreach net [lindex $state 2] {
+    dict set touched $net 1
   }
-  set rewired 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rewired
-    }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
-  puts "ECO: [dict size $touched] nets touched, $rewired wires taken up"
-  global_route -end_incremental
+}
+puts "ECO: $changed cells changed, [dict size $touched] nets touched, $rewired wires taken up"
+global_route -end_incremental
 
-  # ROUTE AND FILL AGAIN
+# ROUTE AND FILL AGAIN
+if {$changed > 0} {
   file delete $report_dir/eco_drc.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   set stream [open $report_dir/eco_drc.rpt]
@@ -114,17 +119,16 @@ if {$setup_worst < 0 || $hold_worst < 0 || $limits > 0} {
   if {$antenna_diode ne ""} {
     check_antennas -report_file $report_dir/eco_antennas.rpt
   }
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  write_stage eco $eco_dir
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_stage eco $eco_dir
+if {$changed > 0} {
   if {$violations != 0} {
     error "the router leaves $violations violations after the ECO"
   }
   extract after
-} else {
-  puts "ECO: nothing misses, the routed database is kept"
-  write_stage eco $eco_dir
 }
 
 # REPORTS

@@ -18,7 +18,7 @@ report_slack_table $report_dir/grt_slack_routed.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,6 +6,10 @@ set grt_setup_floor -10                  ;# ps of slow-corner setup slack below 
 # ANTENNAS
 set antenna_diode {}                     ;# the kit has no antenna rules
 
+# LIMITS
+set cap_margin 5                         ;# percent
+set slew_margin 5                        ;# percent
+
 # EXTRACTION
 set rcx_rules $platform/rcx_patterns.rules
 

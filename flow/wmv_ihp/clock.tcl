@@ -13,5 +13,5 @@ set clock_leaf_buffer sg13g2_buf_4
 set trunk_rule {-width *2 -spacing *2}
 
 # REPAIR AFTER THE TREE
-set setup_margin 0.05
+set setup_margin 0.15
 set hold_margin 0.03

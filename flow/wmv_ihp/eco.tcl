@@ -1,4 +1,4 @@
 # ECO
-# Times in ns. A round runs where extracted timing misses setup or hold at either corner, or a slew or load limit.
-set eco_setup_margin 0.03
+# Times in ns. Repairs on the extracted wires aim at these margins; where nothing misses no cell changes and the wires stay.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.02

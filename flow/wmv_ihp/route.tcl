@@ -7,8 +7,13 @@ set grt_setup_floor -0.1                 ;# ns of slow-corner setup slack below 
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30                    ;# percent below the allowed ratios
 
+# LIMITS
+# Sign-off's slow corner takes the nominal extraction's capacitance times 1.12, so repairs keep that much back.
+set cap_margin 15                        ;# percent
+set slew_margin 10                       ;# percent
+
 # EXTRACTION
-set rcx_rules $platform/rcx_patterns.rules
+set rcx_rules $platform/IHP_rcx_patterns.rules
 
 # FILL
 # Plain fill only: decap cells break the Metal1 spacing rule M1.b.
