@@ -47,8 +47,11 @@ synth-all:
 
 # EQUIVALENCE
 # The synthesized netlist by default; the layout's netlists through EQ_NETLIST.
+# A netlist with register clones needs the netlist from before the cloning stage as its base.
 EQ_NETLIST ?= $(SYNTH_DIR)/wmv.v
+EQ_BASE ?= $(LEVEL_DIR)/place/gp.v
 EQ_DIR = $(LEVEL_DIR)/eqcheck
+export EQ_BASE
 
 eqcheck: $(SYNTH_DIR)/wmv.v
 	$(call prove_equal,$(KIT),$(EQ_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR),$(RTL))
