@@ -17,14 +17,7 @@ sdc = ["constraints/wmv.sdc"]
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "cfg_rst_n", "scan_en", "u_register_port.request_level*", "u_register_file.ack_level*", "u_register_port.access_*", "u_register_file.read_data*"]
-reason = "In shift every flop loads its chain neighbour through its scan mux, so the synchronizers and the held words are shift registers like the rest. No chain crosses clocks, and scan_en is set before the shift clocks start."
-
-[[crossing]]
 scheme = "reset"
-modes = ["func"]
 from = ["rst_n", "cfg_rst_n"]
 reason = "Each reset pin is asynchronous and is sampled as data by the two-flop synchronizer of its own domain."
 
