@@ -16,9 +16,9 @@ RTL = $(RTL_COMMON) rtl/$(KIT)/wmv_clock_gate.sv
 SDC := constraints/wmv.sdc
 
 # TOOLS AND LAYOUT FLOW
-# The flow exports its netlist, so it is set here per level, or a level started from another would inherit it.
 include tools/tools.mk
 FLOW_SDC := $(SDC)
+# The flow exports its netlist, so it is set here per level, or a level started from another would inherit it.
 NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
 -include checks/sim.mk
