@@ -8,7 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M9 -width 1.6 -pitch 20.0 -offset 3.0 -starts_with POWER
+# The M9 pairs sit symmetric in the core, so that each net has a strap within about 12 um of either edge; with the
+# first pair at the west edge, the east edge was 21 um from its nearest VSS strap and dropped 4.5%.
+set core [[ord::get_db_block] getCoreArea]
+set core_width [expr {[$core dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set strap_pitch 20.0
+set strap_pairs [expr {int(floor(($core_width - $strap_pitch / 2 - 2.0) / $strap_pitch))}]
+set strap_offset [expr {($core_width - $strap_pitch / 2 - $strap_pairs * $strap_pitch) / 2}]
+add_pdn_stripe -layer M9 -width 1.6 -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 # M8 runs along the rails, so its straps are narrow and lie midway between two rails:
 # a strap over a rail would cut that rail's stacks to M9.
 add_pdn_stripe -layer M8 -width 0.08 -spacing 9.91 -pitch 19.98 -offset 0.135 -starts_with POWER
