@@ -369,10 +369,11 @@ if {$stage ne "floorplan"} {
   set chain 0
   foreach {clock count} $chains {
     for {set k 0} {$k < $count} {incr k} {
-      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      # the port may reach its first register through a port buffer
+      set net [scan_load [[$block findBTerm "scan_in\[$chain\]"] getNet]]
       set length 0
       set last ""
-      while {1} {
+      while {$net ne ""} {
         set next ""
         foreach iterm [$net getITerms] {
           if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {SI SCD}} {

@@ -84,7 +84,12 @@ def broken_chain(text):
 def chain_ends_on_synchronizer(text):
     start, end = section(text, "NETS")
     nets = text[start:end]
-    first_stage = re.search(r"- cfg_rst_n .*?\( (\S+) D \)", nets, re.S).group(1)
+    # the reset port reaches its first synchronizer stage through its port buffer
+    port_net = re.search(r"- cfg_rst_n [^;]*;", nets).group(0)
+    port_buffer = re.search(r"\( (\S+) (A|I) \)", port_net)
+    if port_buffer:
+        port_net = re.search(r"- \S+[^;]*?\( " + re.escape(port_buffer.group(1)) + r" (Y|X|Z) \)[^;]*;", nets, re.S).group(0)
+    first_stage = re.search(r"\( (\S+) D \)", port_net).group(1)
     output = re.search(r"- \S+[^;]*?\( " + re.escape(first_stage) + r" (QN|Q|Q_N) \)[^;]*;", nets, re.S)
     port_net = re.search(r"- \S+[^;]*?\( PIN scan_out\[7\] \)[^;]*;", nets, re.S).group(0)
     buffer = re.search(r"\( (\S+) (Y|X|Z) \)", port_net).group(1)
