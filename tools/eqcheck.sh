@@ -73,6 +73,9 @@ write_job() {
   if [ -n "$physical" ]; then
     echo "ignored_cells: [$(printf "'%s', " $physical | sed 's/, $//')]" >> "$folder/job.yaml"
   fi
+  if grep -q -E "$scan_cells" "$folder"/in/*.v; then
+    echo "constants: {scan_en: 0}" >> "$folder/job.yaml"
+  fi
 }
 
 run_job() {
