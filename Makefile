@@ -23,12 +23,12 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
 -include checks/sim.mk
 
-.PHONY: help synth synth-all eqcheck signoff-function early ci ci-level signoff signoff-level versions
+.PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
 .PHONY: ci-place ci-layout-check signoff-layout signoff-scripts
 
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
-	@echo "make eqcheck LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
+	@echo "make equivalence LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs, both levels"
@@ -50,10 +50,10 @@ synth-all:
 # A netlist with register clones needs the netlist from before the cloning stage as its base.
 EQ_NETLIST ?= $(SYNTH_DIR)/wmv.v
 EQ_BASE ?= $(LEVEL_DIR)/place/gp.v
-EQ_DIR = $(LEVEL_DIR)/eqcheck
+EQ_DIR = $(LEVEL_DIR)/equivalence
 export EQ_BASE
 
-eqcheck: $(SYNTH_DIR)/wmv.v
+equivalence: $(SYNTH_DIR)/wmv.v
 	$(call prove_equal,$(KIT),$(EQ_NETLIST),$(SYNTH_DIR)/stages,$(EQ_DIR),$(RTL))
 
 # SIGN-OFF
@@ -89,13 +89,13 @@ ci-layout-check: ci-place
 
 # CI
 # Every step runs, and the last line counts them; any failed step fails the whole.
-CI_STEPS := signoff-function ci-place ci-layout-check eqcheck early
+CI_STEPS := signoff-function ci-place ci-layout-check equivalence early
 
 ci-level:
 	passed=0; failed=0; \
 	for step in synth $(CI_STEPS); do \
 	  case $$step in \
-	    eqcheck) words="EQ_NETLIST=$(CI_PLACED_NETLIST)" ;; \
+	    equivalence) words="EQ_NETLIST=$(CI_PLACED_NETLIST)" ;; \
 	    early) words="EARLY_DEF=$(CI_PLACED_DEF)" ;; \
 	    *) words= ;; \
 	  esac; \
@@ -135,7 +135,7 @@ signoff-layout: $(SYNTH_DIR)/wmv.v
 	$(MAKE) $(SIGNOFF_LAYOUT_TARGET) LEVEL=$(LEVEL)
 
 signoff-scripts:
-	$(MAKE) eqcheck LEVEL=$(LEVEL) EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(LEVEL_DIR)/eqcheck_final
+	$(MAKE) equivalence LEVEL=$(LEVEL) EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(LEVEL_DIR)/equivalence_final
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script LEVEL=$(LEVEL); done
 
 signoff-level: signoff-layout
