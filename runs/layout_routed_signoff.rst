@@ -1,0 +1,90 @@
+Routed layouts against sign-off
+===============================
+
+``make layout`` takes each level from the placed database through the clock tree, global and detailed routing, fill
+and the ECO to the final database, DEF, netlist and GDS in ``build/LEVEL/final``. From placement it takes about two
+minutes on ASAP7 and one on IHP, with 6 threads a level and both levels side by side. Sign-off's timing and layout
+checks then ran on the final DEF (about 12 minutes on ASAP7 and 7 on IHP, 4 cores). Four rounds were needed.
+
+First routes
+------------
+
+Both levels routed with no router violation and met setup and hold in the flow's own extraction (ASAP7 +44 ps and
++4.8 ps, IHP +0.256 ns and +0.033 ns). Sign-off failed ASAP7 on two items::
+
+    fail port_buffers: 5 ports meet logic with no buffer or pad between: cfg_rst_n, rec_valid, reg_req, rst_n, tap_valid
+    error run: the workload test=workload fails on the final netlist: BENCH FAIL (12 errors) ... scan_out ff
+
+Most input ports had gained a buffer by chance, from hold or fanout repair, but these five were wired straight to
+logic. Placement now buffers every input and output port (957 and 43 buffers) before its repair and marks the
+buffers dont_touch, so that later repairs keep them. The workload failure came from the testbench, which still
+compared ``scan_out`` with 0 although the stitched chains drive it; the testbench was changed to leave it unchecked.
+
+Load limits and setup on IHP
+----------------------------
+
+With the port buffers IHP failed on load at the slow corner, and met setup by only 5 ps::
+
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_tap_input.g_pixel[0].source[24]$_DFF_P_/Q 324.2 fF (at most 300)
+    setup_slack_ns=0.005384
+
+Sign-off extracts IHP with the nominal rules and takes the capacitance times 1.12 at the slow corner. The flow had
+used the platform's other rules file and no margin, so it saw neither miss; its worst setup read +0.110 ns. The worst
+path runs from a record slot register in the centre column to lane 0, through a NAND2 of size 1 that drove 147 fF
+with a slew of 1.36 ns. Repairs now keep 15% of each load limit and 10% of each slew limit back, IHP is timed on
+the sign-off rules, and the ECO repairs the extracted database wherever a margin is missed.
+
+The next sign-off passed the loads but missed setup by 38 ps at 6 of 9,621 endpoints (the flow read +0.103 ns), on
+the same kind of path::
+
+    fail setup/func/slow_1p08V_125C: -0.037672 ns (at least 0), u_record_intake.slot_vertex[22]$_DFF_P_/Q to g_lane[0].u_lane.top_t3[1][20]$_DFF_P_/D
+
+The gap between the flow's reading and sign-off was thus 0.14 ns. The IHP ECO now keeps 0.2 ns of setup back; it
+changed 81 cells and rerouted 133 nets with no router violation, and sign-off then passed every timing and layout
+check.
+
+Figures
+-------
+
+=====================================  ==================  ==================  ==================
+IHP, sign-off at the slow corner        first routes        margins             ECO at 0.2 ns
+=====================================  ==================  ==================  ==================
+Setup slack (ns)                        +0.005              -0.038              +0.044
+Hold slack, fast (ns)                   +0.038              +0.038              +0.038
+Pins over the load limit                7                   0                   0
+Flow's own setup reading (ns)           +0.110              +0.103              +0.217
+=====================================  ==================  ==================  ==================
+
+ASAP7 supply drop
+-----------------
+
+With timing and loads met, ASAP7 failed the static drop on VSS::
+
+    fail drop/VSS: 4.5331 % (at most 3), 31.7 mV at input3135 (113.643, 2.16)
+
+The M9 straps started with a VDD and VSS pair at the west edge and repeated every 20 um, so the last VSS strap stood
+at x = 94 um and the east edge, 21 um from it, was fed along the M1 and M2 rails alone. The pairs are now placed
+symmetric in the core (VDD from x = 2.5 um, VSS up to x = 112.5 um), which keeps each supply within about 12 um of
+either edge with one strap more. The drop fell to 2.74%.
+
+Final layouts
+-------------
+
+=====================================  ==================  ==================
+Figure, from sign-off                   ASAP7               IHP
+=====================================  ==================  ==================
+Setup slack, slow (ns)                  +0.036              +0.044
+Hold slack, fast (ns)                   +0.004              +0.038
+Setup slack, fast (ns)                  +0.352              +2.365
+Hold slack, slow (ns)                   +0.024              +0.220
+Router violations                       0                   0
+Antenna                                 no rules            passed
+Placed cells (no fill or taps)          27,673              39,827
+Cell area (um2)                         4,185               643,599
+Utilization                             67.4 %              66.5 %
+Static drop                             2.74 %              0.39 %
+Power, workload (mW)                    14.6                70.5
+=====================================  ==================  ==================
+
+Every timing and layout check of sign-off passed on both levels. Not checked here: DRC and LVS of the GDS, and the
+testbench, equivalence and crossing checks of sign-off.

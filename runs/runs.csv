@@ -1,0 +1,13 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+clock_tree_first,92c7b1c,wmv_ihp,cts,0.4406,0,0.0501,,,611995,first tree: clock pin slew 0.188 ns at slow; leaves inv_4 on 0.10 pF
+clock_tree_inv8,92c7b1c,wmv_ihp,cts,0.4341,0,0.0504,,,621102,inv_8 leaves and 120 um cluster span: clock pin slew 0.143 ns
+global_route_first,92c7b1c,wmv_asap7,global_route,0.0427,0,0.0042,3304 over reduced capacity; 0 edges short,,4171,reductions M2 0.35 M3 0.3 up to 0.2; 2.5% of die over what detailed routing fills
+global_route_first,92c7b1c,wmv_ihp,global_route,0.3915,0,0.0633,1859 over reduced capacity; 0 edges short,,630063,reductions Metal2 0.65 Metal3 0.5 above 0.15
+route_first,92c7b1c,wmv_asap7,route,0.0440,0,0.0048,0 edges short,0,4171,sign-off: setup 0.0509 hold 0.0043; fails port_buffers (5 ports) and the workload (bench compared scan_out)
+route_first,92c7b1c,wmv_ihp,route,0.2561,0,0.0328,0 edges short,0,630063,no sign-off run
+eco_forced,92c7b1c,wmv_asap7,eco,0.0439,0,0.0088,,0,,scratch copy with the round forced: 354 hold buffers rerouted with no violation
+route_port_buffers,87a4dea,wmv_ihp,route,0.1103,0,0.0669,0 edges short,0,,every port buffered (before the margins of 87a4dea); sign-off setup 0.0054 and 7 pins over 300 fF
+route_margins,87a4dea,wmv_ihp,eco,0.1034,0,0.0499,0 edges short,0,643560,sign-off setup -0.0377 at 6 endpoints (TNS -0.1152); loads pass
+route_margins,87a4dea,wmv_asap7,eco,0.0341,0,0.0045,0 edges short,0,4195,sign-off setup 0.0458 hold 0.0046; static drop VSS 4.53% (limit 3)
+eco_margin,e0c3831,wmv_ihp,eco,0.2174,0,0.0499,0 edges short,0,643599,sign-off timing and layout pass: setup 0.0444 hold 0.0380
+grid_symmetric,f4bea22,wmv_asap7,eco,0.0249,0,0.0046,0 edges short,0,4209,sign-off timing and layout pass: setup 0.0355 hold 0.0042 drop 2.74%
