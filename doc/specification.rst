@@ -59,7 +59,7 @@ Units
      - Content
    * - Top
      - ``wmv``
-     - Unit instances, reset synchronizers, ``LANES`` lanes (planned 2)
+     - Unit instances, reset synchronizers, ``LANES`` lanes (2)
    * - Tap input
      - ``wmv_tap_input``
      - T1 registers of the four pixels
@@ -264,7 +264,7 @@ The requirement is four times a 1920x720 panel at 60 Hz::
 At 175 MHz that is 331.8 / 175 = 1.896 checks per cycle. Each lane checks one
 pixel per beat and a beat can come every cycle, so ``LANES`` lanes give ``LANES``
 checks per cycle. One lane gives 1.0 and falls short. Two give 2, which is 5%
-above the need, and are planned. Three would give 3. The cycle count is the same
+above the need, and are built. Three would give 3. The cycle count is the same
 on ASAP7. The testbench's sustained workload reports ``FIGURE
 checks_per_kcycle``, which must be at least 1896 and is 2000 with a beat in every
 cycle.
@@ -308,7 +308,7 @@ this specification and in the testbench.
 Size
 ----
 
-The size is planned for ``LANES`` = 2 and is dominated by the lanes.
+The size was planned for ``LANES`` = 2 and is dominated by the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -333,11 +333,59 @@ The size is planned for ``LANES`` = 2 and is dominated by the lanes.
    * - Total
      - 5,500
 
-We plan about 46,000 cells on ASAP7 and about 30,000 on IHP. The first synthesis
-counts cells on both kits, and its figures replace these. ``LANES`` is then set
-to 2 or 3, whichever comes nearer both estimates, with one value for both
-builds. One lane is never chosen, because it misses the throughput. If two lanes
-are well off the estimates, the planned size is corrected instead.
+The plan estimated about 46,000 cells on ASAP7 and about 30,000 on IHP. The
+first synthesis was to replace these estimates and set ``LANES`` to 2 or 3,
+whichever came nearer both, with one value for both builds. One lane is never
+chosen, because it misses the throughput. If two lanes are well off the
+estimates, the planned size is corrected instead.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES`` = 2. The first synthesis gave the figures below
+(run record First synthesis, section Size).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ASAP7
+     - IHP SG13G2
+   * - Cells, 2 lanes
+     - 21,491
+     - 31,393
+   * - Cells, 3 lanes
+     - 27,361
+     - 41,151
+   * - Cells, plan's estimate
+     - 46,000
+     - 30,000
+   * - Flip-flops, 2 lanes
+     - 4,786
+     - 4,786
+   * - Clock gates, 2 lanes
+     - 40
+     - 40
+   * - Cell area, 2 lanes
+     - 3,284 um²
+     - 492,130 um²
+
+Three lanes bring ASAP7 nearer its estimate but take IHP far past its own, so
+they are not nearer both estimates. IHP lands on its estimate. ASAP7 lands at
+47% of it, because the kit's AO, OA and full-adder cells absorb logic that IHP
+builds from two-input gates, and the plan overstated the ASAP7 count. Two lanes
+are therefore well off the ASAP7 estimate, and we correct the planned ASAP7 size
+to the measured one. That is about 21,500 cells after synthesis and about 27,700
+in the routed layout, with scan flops, repair buffers and the clock tree (run
+record Routed layouts against sign-off, section Final layouts).
+
+The design has 4,786 registers. Layout adds register clones, 26 on ASAP7 and 5
+on IHP. The outlines were set from the synthesized area (section Floorplan).
+
+From the freeze on, the RTL is changed only for a reason found in a report, a
+review or a failing test.
 
 
 Clocks and modes
@@ -459,11 +507,10 @@ Every register is a scan flop. Flops are swapped for scan flops after the
 floorplan, and chains are stitched by location after the first global placement
 and again after cloning. There are eight chains, seven in ``clk`` (chains 0 to 6)
 and one in ``cfg_clk`` (chain 7), so no chain crosses clocks. No chain ends on a
-synchronizer's first stage. At the planned size each ``clk`` chain holds about
-770 flops and the ``cfg_clk`` chain about 100. In the RTL, ``scan_out`` is 0 and
-``scan_in`` is unread.
+synchronizer's first stage. Each ``clk`` chain holds about 675 flops and the
+``cfg_clk`` chain 79. In the RTL, ``scan_out`` is 0 and ``scan_in`` is unread.
 
-About 40 clock gates are planned.
+The design has 40 clock gates, among them the following.
 
 * One for each pixel's input registers (enabled by ``tap_valid``) and one for the
   record input registers (``rec_valid``).
@@ -510,18 +557,37 @@ W x W/2 with W = sqrt(2A).
      - 134 x 67 um
      - 1470 x 735 um
 
-The outline is set again from the synthesized, scan-swapped area before the
-floorplan is frozen.
+The outline was set again from the synthesized, scan-swapped area (3,633 um² on
+ASAP7 and 561,755 um² on IHP) at the same aspect ratio and utilization. The
+figures below are those of the frozen design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item (as built)
+     - ASAP7
+     - IHP SG13G2
+   * - Die
+     - 115.02 x 57.51 um
+     - 1413.72 x 706.86 um
+   * - Core
+     - 112.86 x 55.35 um
+     - 1398.24 x 691.74 um
+   * - Utilization at the floorplan
+     - 58.2%
+     - 58.1%
 
 Pins
 ~~~~
 
 The south edge carries 985 pins, the 906 bus inputs, ``freeze`` and ``fault``,
-73 register port pins, both clocks and both resets. They are spread evenly, so
-the pitch is the width divided by 985, 0.136 um on ASAP7 and 1.49 um on IHP.
-Neighbouring pins alternate between two vertical layers, M3 and M5 on ASAP7 and
-Metal2 and Metal4 on IHP. Each layer then has a pin every 0.272 um on ASAP7
-(7.5 M3 tracks or 5.7 M5 tracks) and every 2.98 um on IHP (7 tracks).
+73 register port pins, both clocks and both resets. They are spread evenly along
+the edge, one every 0.116 um on ASAP7 and every 1.43 um on IHP (the planned
+outlines gave 0.136 um and 1.49 um). Neighbouring pins alternate between two
+vertical layers, M5 and M3 on ASAP7 and Metal2 and Metal4 on IHP, with the first
+of each pair at the west end. Each layer then has a pin every 0.232 um on ASAP7
+(6.4 M3 tracks or 4.8 M5 tracks) and every 2.86 um on IHP (6 tracks).
 
 The pins follow the engine's port order, which we write as the pin-order file of
 each kit. From west to east the groups are as follows.
@@ -616,8 +682,8 @@ Clock tree
   are balanced to their mean arrival, since the port budgets count from it. Each
   stays within 47 ps of the mean on ASAP7 and 300 ps on IHP, about 5% of the
   ``clk`` period.
-* ``cfg_clk`` drives only the register port in the centre column, about 100
-  flops, and gets a small tree of its own next to its pin.
+* ``cfg_clk`` drives only the register port in the centre column, 79 flops, and
+  gets a small tree of its own next to its pin.
 * In ``shift`` both trees run at the shift frequency, and ``scan_en`` gets a
   buffer tree of its own.
 * The trees are built to meet the slew limits at the slow corner.
