@@ -289,6 +289,8 @@ pixel faults).
   frame faults as well.
 * Every count saturates at 2^24 - 1.
 
+Freeze control's current tag changes at the R7 edge of a frame-start record,
+four edges after the record's own tag was set at R3, and STATUS bit 2 shows it.
 The CUR registers read the bank of the current tag, and the PREV registers read
 the other bank, which holds the frame before. The frame-fault count cannot be
 read. After a clk reset the tag is 0, both banks are 0 and the last good tile
@@ -314,7 +316,8 @@ is empty (armed). It keeps the kind mask, the lane, the tile index and the pixel
 position. A record fault logs lane 0 and position 0, and its mask tells it apart
 from a fault in lane 0. When several faults reach an empty log at one edge, it
 takes the record fault if there is one, and otherwise the fault of the lowest
-lane. The log is emptied by a log re-arm or a clk reset.
+lane. The log is emptied by a log re-arm or a clk reset, which also clear its
+fields. LOG_KIND and LOG_WHERE then read 0 until the next fault is logged.
 
 
 Latency
@@ -451,7 +454,8 @@ in the clk domain.
      - STATUS
      - R
      - 0x00000000
-     - Bit 0 ``freeze``, bit 1 log full, bit 2 current frame tag
+     - Bit 0 ``freeze``, bit 1 log full, bit 2 current frame tag of freeze
+       control (the tag that selects the CUR and PREV banks)
    * - 0x09
      - LOG_KIND
      - R
@@ -507,7 +511,9 @@ Every other address is unmapped. An undistorted 16x16 tile has an area of 65,536
 When a write takes effect
 -------------------------
 
-A write is performed at one ``clk`` edge W, which lies after C0 and before Cr.
+A write is performed at one ``clk`` edge W, which lies between C0, the
+``cfg_clk`` edge that samples ``reg_req``, and Cr, the edge at which ``reg_ack``
+is asserted.
 
 * Every record and beat sampled after W is checked with the new value. One
   sampled at or before W may be checked with the old or the new value of each
