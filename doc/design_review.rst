@@ -28,14 +28,14 @@ Review of the plan
      - high
      - Every event carries its record's frame tag. Two count banks are selected
        by the tag, and the limit is applied to the event's own bank.
-     - bench run boundaries
+     - Bench run boundaries
    * - 2
      - Source pixel centres were taken at whole coordinates and output centres at
        half coordinates. An undistorted tile then gives fractions of 4/8, and
        every pixel on a sharp edge fails in normal traffic.
      - high
      - Half a source pixel is subtracted before rounding Q.
-     - bench run pixel_faults
+     - Bench run pixel_faults
    * - 3
      - The rule for the lane count could pick one lane when two synthesize well
        above the estimate. One lane checks 1.0 pixel per cycle against 1.896
@@ -43,8 +43,9 @@ Review of the plan
      - medium
      - ``LANES`` is 2 or 3. A miss on the cell estimate corrects the planned size
        instead.
-     - bench run workload (``FIGURE checks_per_kcycle``), and the cell counts of
-       the first synthesis in the run records
+     - Bench run workload (``FIGURE checks_per_kcycle``), run record First
+       synthesis (section Size), and the Alfonsino-WMV specification, section
+       RTL freeze
    * - 4
      - Stage depth was cut for IHP. At ASAP7 SS a stage holds about 20 gate
        levels, so the interpolation and cross-product stages miss, and closing
@@ -52,8 +53,9 @@ Review of the plan
      - high
      - Stage depth is set from ASAP7 SS in LVT, and each multiply-add is split
        over two stages.
-     - Placed timing at ASAP7 SS and IHP slow in the run records, and the SLVT
-       share of every ASAP7 layout
+     - Placed and signed-off timing at ASAP7 SS and IHP slow (run records First
+       synthesis and Routed layouts against sign-off), and the SLVT share check
+       of the placed-design check
    * - 5
      - A synchronous reset does not reach registers behind a closed clock gate.
        SIGN keeps a power-up value of 1, the first good record fails, and
@@ -61,8 +63,9 @@ Review of the plan
      - high
      - The domain's reset is ORed into the enable of every gate whose group
        holds reset registers. Valid bits are never behind the gate they enable.
-     - bench run resets (first record after reset with SIGN = 0 passes), and the
-       four-state reset simulation
+     - Bench run resets (the first record after a reset passes with SIGN = 0),
+       the four-state reset check, and sign-off's gate-level runs of the
+       testbench from random and all-ones starts
    * - 6
      - Inputs at the two edges after a reset is released are dropped, so the
        first record is lost and its tile is checked against a stale slot.
@@ -70,7 +73,7 @@ Review of the plan
      - medium
      - Slot valid travels with the slot, and a beat without a valid record is
        neither checked nor counted. The edge timing of each reset is specified.
-     - bench runs resets and reset_sweep
+     - Bench runs resets and reset_sweep
    * - 7
      - Freeze clear and the limit compare contradict each other. With an
        equality compare a second fault never refreezes, and with an at-least
@@ -78,14 +81,14 @@ Review of the plan
      - medium
      - ``freeze`` is set by a new fault whose count is at least the limit, and a
        clear holds until the next such fault.
-     - bench run registers
+     - Bench run registers
    * - 8
      - A corrupted record with tile index 0 starts a frame, splits the counts
        and hides a fault that should freeze.
      - medium
      - Only a record with a good CRC can start a frame. The decision is made at
        R3, where the tag enters the slot.
-     - bench run record_faults
+     - Bench run record_faults
 
 
 Second review of the plan
@@ -105,34 +108,34 @@ Second review of the plan
        the previous tile.
      - high
      - NEXT and CURRENT slots, with promotion at the first beat of a tile.
-     - bench run review_cases
+     - Bench run review_cases
    * - 2
      - A bad CRC on the tile-0 record suppresses the frame start, and the counts
        add up across two frames.
      - medium
      - A record with a good CRC and a tile index lower than the last good one
        also starts a frame.
-     - bench run review_cases
+     - Bench run review_cases
    * - 3
      - A fault at the same edge as a freeze clear or a log re-arm can be lost, and
        the log entry for simultaneous faults is undefined.
      - medium
      - The fault wins. The log takes the record fault first, then the lowest
        lane.
-     - bench run review_cases
+     - Bench run review_cases
    * - 4
      - A write acknowledged during a clk reset can be erased by it.
      - medium
      - Specified. Such a write must be repeated after the reset. The testbench
        accepts either outcome in that window and checks for exactly one
        ``reg_ack``.
-     - bench run reset_sweep
+     - Bench run reset_sweep
    * - 5
      - The end of a register request and the start of the next are unspecified.
      - medium
      - The request is held up to the edge that samples ``reg_ack``, and that edge
        starts no access.
-     - bench run registers
+     - Bench run registers
 
 
 Budgets that hold
@@ -143,10 +146,10 @@ fix.
 
 * Port budgets, including the clock-gate enables driven by the valids.
 * Both latencies, at 10 and 8 cycles against 18 and 10.
-* The outline at 58% utilization, about 134 x 67 um on ASAP7 and 1470 x 735 um
-  on IHP.
-* 985 pins on the south edge, one every 0.136 um on ASAP7 with alternating
-  layers.
+* The planned outline at 58% utilization, about 134 x 67 um on ASAP7 and
+  1470 x 735 um on IHP.
+* 985 pins on the south edge, one every 0.136 um on ASAP7 at the planned width,
+  with alternating layers.
 * Static drop, with an M9 strap pitch of up to about 36 um on ASAP7 and a drop far
   below the limit on IHP.
 * Port register skew within 47 ps and 300 ps of the mean.
