@@ -12,30 +12,44 @@ and have the same pins, pin order, registers and latencies.
 Hand-off views
 --------------
 
-The Makefile builds every view of both kits from a clean checkout, and the
-README names the target.
+``make layout`` builds the GDS, netlist and DEF of one kit (``LEVEL=wmv_asap7``
+or ``LEVEL=wmv_ihp``) from a clean checkout. The SDC and the pin order are
+source files, read by synthesis and layout as they stand. The LEF abstract, the
+Liberty models and the SPEF are not built yet, because no make target writes
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 60 24
 
    * - View
      - Content
+     - Status
    * - GDS
      - Routed layout of the block, merged with the kit's standard cells
+     - Built by make
    * - Netlist
      - Routed gate-level Verilog, with scan chains stitched and clones in place
+     - Built by make
+   * - DEF
+     - Routed layout with the pins, the power grid and fill
+     - Built by make
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes
+     - Source file
+   * - Pin order
+     - The south-edge order, west to east
+     - Source file
    * - LEF
      - Abstract with the outline, the signal and supply pins, and obstructions
        on every layer inside the outline
-   * - Liberty
-     - Timing models at the slow and fast corners
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Not built yet
+   * - Liberty, slow and fast
+     - Timing models of the block at both corners
+     - Not built yet
    * - SPEF
      - Parasitics of the routed block
-   * - Pin order
-     - The south-edge order, one port bit per line, west to east
+     - Not built yet
 
 .. list-table::
    :header-rows: 1
@@ -72,14 +86,14 @@ its groups.
    * - Item
      - ASAP7
      - IHP SG13G2
-   * - Outline (planned)
-     - 134 x 67 um
-     - 1470 x 735 um
+   * - Die
+     - 115.02 x 57.51 um
+     - 1413.72 x 706.86 um
    * - South pin pitch
-     - 0.136 um
-     - 1.49 um
-   * - South pin layers, alternating
-     - M3 and M5
+     - 0.116 um
+     - 1.43 um
+   * - South pin layers, alternating from the west
+     - M5 and M3
      - Metal2 and Metal4
    * - Scan pins, west edge near its south end
      - M4
@@ -196,18 +210,18 @@ Every register is a scan flop, and the block has eight chains.
 
    * - Chains
      - Clock
-     - Length (planned)
+     - Length
    * - 0 to 6
      - ``clk``
-     - about 770 flops each
+     - about 675 flops each
    * - 7
      - ``cfg_clk``
-     - about 100 flops
+     - 79 flops
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` high shifts every
 chain and opens every clock gate. It must be 0 in functional operation. During
-shift both clocks run at the shift frequency, and a full load takes about 770
-cycles (7.7 us on ASAP7, 31 us on IHP).
+shift both clocks run at the shift frequency, and a full load takes about 675
+cycles, the length of the longest chain (6.8 us on ASAP7, 27 us on IHP).
 
 
 Power
@@ -226,5 +240,5 @@ block's supply pins adds to it, so the chip budget must leave room for both.
 Status
 ------
 
-The block is not yet signed off. The README carries its current status and the
+The block is not yet signed off. The README carries its sign-off status and the
 table of targets against measured results.
