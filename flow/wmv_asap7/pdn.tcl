@@ -27,8 +27,8 @@ add_pdn_stripe -layer M8 -width 0.08 -spacing 9.91 -pitch 19.98 -offset 0.135 -s
 
 # VIAS
 # Cuts above M5 keep a 0.114 um pitch, wider than the via rule's default, to meet V6 and V8 spacing. A stack from
-# the rails to M9 takes five columns at most: across the full strap its M7 pad was 1.5 um wide, over M7's
-# 0.64 um limit on horizontal width.
+# the rails to M9 takes four columns: across the full strap its M7 pad was 1.5 um wide, over M7's 0.64 um limit on
+# horizontal width, and with five its M5 pad was 0.48 um wide, an even multiple of M5's minimum width (M5.W.3).
 add_pdn_connect -layers {M1 M2}
-add_pdn_connect -layers {M2 M9} -cut_pitch 0.114 -max_columns 5
+add_pdn_connect -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
