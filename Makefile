@@ -60,8 +60,8 @@ equivalence: $(SYNTH_DIR)/wmv.v
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 4
 
-# Mutants join lock, design and bench now that the testbench passes; coverage joins them at RTL freeze.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants joined lock, design and bench once the testbench passed, and coverage at RTL freeze.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff_function/$(LEVEL)
