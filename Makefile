@@ -136,7 +136,9 @@ signoff-layout: $(SYNTH_DIR)/wmv.v
 
 signoff-scripts:
 	$(MAKE) equivalence LEVEL=$(LEVEL) EQ_NETLIST=$(FINAL_NETLIST) EQ_DIR=$(LEVEL_DIR)/equivalence_final
-	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script LEVEL=$(LEVEL); done
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) $$script LEVEL=$(LEVEL) SCAN_NETLIST=$(FINAL_NETLIST) RESET_PLACED_NETLIST=$(FINAL_NETLIST) || exit 1; \
+	done
 
 signoff-level: signoff-layout
 	status=0; \
