@@ -47,10 +47,10 @@ Sign-off (timing and layout checks) measured these on the final layouts:
 =============================  ==========  ==========
 Figure                          ASAP7       IHP
 =============================  ==========  ==========
-Clock latency (ns)              0.274       1.893
-Clock skew (ns)                 0.036       0.279
-Port register skew (ns)         0.020       0.183
-Clock pin slew, typical (ps)    36.7        69.9
+Clock latency (ns)              0.238       1.893
+Clock skew (ns)                 0.032       0.279
+Port register skew (ns)         0.023       0.183
+Clock pin slew, typical (ps)    35.8        69.9
 =============================  ==========  ==========
 
 The port register limits are 47 ps and 300 ps, and the slew limits 60 ps and 150 ps. Both clock checks passed.

@@ -34,12 +34,12 @@ Rounds in the flow
 =============================  ===================  ===================
 Final layouts                   ASAP7                IHP
 =============================  ===================  ===================
-Cells changed                   386                  81
-Wires taken up                  116                  133
-Setup, slow, before (ns)        +0.0240              -0.1234
-Setup, slow, after (ns)         +0.0249              +0.2174
-Hold, fast, before (ns)         +0.0030              +0.0502
-Hold, fast, after (ns)          +0.0046              +0.0499
+Cells changed                   373                  81
+Wires taken up                  98                   133
+Setup, slow, before (ns)        +0.0532              -0.1234
+Setup, slow, after (ns)         +0.0527              +0.2174
+Hold, fast, before (ns)         +0.0026              +0.0502
+Hold, fast, after (ns)          +0.0034              +0.0499
 Router violations after         0                    0
 =============================  ===================  ===================
 

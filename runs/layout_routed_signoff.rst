@@ -4,7 +4,7 @@ Routed layouts against sign-off
 ``make layout`` takes each level from the placed database through the clock tree, global and detailed routing, fill
 and the ECO to the final database, DEF, netlist and GDS in ``build/LEVEL/final``. From placement it takes about two
 minutes on ASAP7 and one on IHP, with 6 threads a level and both levels side by side. Sign-off's timing and layout
-checks then ran on the final DEF (about 12 minutes on ASAP7 and 7 on IHP, 4 cores). Four rounds were needed.
+checks then ran on the final DEF (about 12 minutes on ASAP7 and 7 on IHP, 4 cores). Five rounds were needed.
 
 First routes
 ------------
@@ -55,7 +55,7 @@ Pins over the load limit                7                   0                   
 Flow's own setup reading (ns)           +0.110              +0.103              +0.217
 =====================================  ==================  ==================  ==================
 
-ASAP7 supply drop
+ASAP7 supply grid
 -----------------
 
 With timing and loads met, ASAP7 failed the static drop on VSS::
@@ -63,9 +63,29 @@ With timing and loads met, ASAP7 failed the static drop on VSS::
     fail drop/VSS: 4.5331 % (at most 3), 31.7 mV at input3135 (113.643, 2.16)
 
 The M9 straps started with a VDD and VSS pair at the west edge and repeated every 20 um, so the last VSS strap stood
-at x = 94 um and the east edge, 21 um from it, was fed along the M1 and M2 rails alone. The pairs are now placed
-symmetric in the core (VDD from x = 2.5 um, VSS up to x = 112.5 um), which keeps each supply within about 12 um of
-either edge with one strap more. The drop fell to 2.74%.
+at x = 94 um and the east edge, 21 um from it, was fed along the M1 and M2 rails alone. Placing the same pairs
+symmetric in the core brought the drop to 2.74%. DRC of the GDS (not part of these runs, checked once there) then
+showed that each stack from the rails to M9 left a pad 1.5 um wide on M7, over M7's limit of 0.64 um on horizontal
+width::
+
+    fail rule/M7.W.2: 619 of 'Max. horizontal width of M7 : 640nm' at (32.51, 9.72) in wmv ...
+
+Four columns of cuts a stack keep the pads narrow, but raise the stacks' resistance, and the drop rose to 3.13% (VDD,
+midway between straps) and, with a 16 um pitch, to 3.8% (VSS, 11.5 um beyond its last strap at the west edge).
+The drop is set by how far a rail runs from its nearest strap, at the edges most of all, so the straps now come in
+VDD and VSS pairs 2 um apart, and eight pairs are spread so that a rail never runs more than half a pitch beyond its
+last strap. Five columns were tried and broke M5.W.3 (a 0.48 um pad is an even multiple of M5's minimum width).
+
+===============================================  ============  ============  ========
+M9 grid (ASAP7)                                   VDD drop      VSS drop      DRC
+===============================================  ============  ============  ========
+20 um pairs from the west edge, 14 columns        passed        4.53 %        M7.W.2
+20 um pairs symmetric, 14 columns                 passed        2.74 %        M7.W.2
+20 um pairs symmetric, 4 columns                  3.13 %        passed        passed
+16 um pairs symmetric, 4 columns                  3.48 %        3.82 %        not run
+8 pairs 2 um apart, 5 columns                     1.84 %        1.20 %        M5.W.3
+8 pairs 2 um apart, 4 columns                     2.29 %        1.60 %        passed
+===============================================  ============  ============  ========
 
 Final layouts
 -------------
@@ -73,18 +93,19 @@ Final layouts
 =====================================  ==================  ==================
 Figure, from sign-off                   ASAP7               IHP
 =====================================  ==================  ==================
-Setup slack, slow (ns)                  +0.036              +0.044
-Hold slack, fast (ns)                   +0.004              +0.038
-Setup slack, fast (ns)                  +0.352              +2.365
-Hold slack, slow (ns)                   +0.024              +0.220
+Setup slack, slow (ns)                  +0.059              +0.044
+Hold slack, fast (ns)                   +0.003              +0.038
+Setup slack, fast (ns)                  +0.350              +2.365
+Hold slack, slow (ns)                   +0.020              +0.220
 Router violations                       0                   0
 Antenna                                 no rules            passed
-Placed cells (no fill or taps)          27,673              39,827
-Cell area (um2)                         4,185               643,599
-Utilization                             67.4 %              66.5 %
-Static drop                             2.74 %              0.39 %
-Power, workload (mW)                    14.6                70.5
+Placed cells (no fill or taps)          27,385              39,827
+Cell area (um2)                         4,168               643,599
+Utilization                             67.1 %              66.5 %
+Static drop                             2.29 %              0.39 %
+Power, workload (mW)                    14.3                70.5
 =====================================  ==================  ==================
 
-Every timing and layout check of sign-off passed on both levels. Not checked here: DRC and LVS of the GDS, and the
-testbench, equivalence and crossing checks of sign-off.
+Every timing and layout check of sign-off passed on both levels. On ASAP7 sign-off's DRC (on 36 of the die's 72
+windows) and LVS of the GDS passed as well. Not checked here: the testbench, equivalence and crossing checks of
+sign-off. The ASAP7 hold slack at the fast corner is thin (3 ps against a repair margin of 5 ps).
