@@ -12,6 +12,6 @@ route_margins,87a4dea,wmv_asap7,eco,0.0341,0,0.0045,0 edges short,0,4195,sign-of
 eco_margin,e0c3831,wmv_ihp,eco,0.2174,0,0.0499,0 edges short,0,643599,sign-off timing and layout pass: setup 0.0444 hold 0.0380
 grid_symmetric,f4bea22,wmv_asap7,eco,0.0249,0,0.0046,0 edges short,0,4209,sign-off timing and layout pass: setup 0.0355 hold 0.0042 drop 2.74%; DRC M7.W.2 at the stacks (619)
 grid_stack_columns,0c5530f,wmv_asap7,eco,0.0466,0,0.0053,0 edges short,0,4191,4-column stacks under 20 um symmetric pairs: DRC and LVS pass; sign-off drop VDD 3.13% (limit 3)
-grid_pitch16,0c5530f,wmv_asap7,eco,0.0407,0,0.0038,0 edges short,0,4174,16 um symmetric pairs: sign-off drop VDD 3.48% VSS 3.82%
+grid_pitch16,0c5530f,wmv_asap7,eco,0.0407,0,0.0038,0 edges short,0,4174,16 um symmetric pairs (pitch change not committed): sign-off drop VDD 3.48% VSS 3.82%
 grid_paired_5col,e4f0c12,wmv_asap7,eco,0.0470,0,0.0038,0 edges short,0,,8 pairs 2 um apart: drop 1.84%/1.20%; DRC M5.W.3 (0.48 um pad)
 grid_paired_4col,772e78c,wmv_asap7,eco,0.0527,0,0.0034,0 edges short,0,4168,sign-off timing and layout pass: setup 0.0592 hold 0.0030 drop 2.29%; DRC and LVS pass
