@@ -106,6 +106,7 @@ Static drop                             2.29 %              0.39 %
 Power, workload (mW)                    14.3                70.5
 =====================================  ==================  ==================
 
-Every timing and layout check of sign-off passed on both levels. On ASAP7 sign-off's DRC (on 36 of the die's 72
-windows) and LVS of the GDS passed as well. Not checked here: the testbench, equivalence and crossing checks of
+Every timing and layout check of sign-off passed on both levels. Sign-off's DRC and LVS of the GDS passed as well:
+on ASAP7 on 36 of the die's 72 windows (6 minutes), on IHP with the main rules and without the density rules
+(15 minutes). Not checked here: the testbench, equivalence and crossing checks of
 sign-off. The ASAP7 hold slack at the fast corner is thin (3 ps against a repair margin of 5 ps).
