@@ -35,7 +35,11 @@ help:
 	@echo "make signoff                           every level from RTL to sign-off"
 
 # SYNTHESIS
-$(SYNTH_DIR)/wmv.v: $(RTL) $(SDC) tools/synth.tcl
+# Synthesis is redone when the content of its inputs changes, not their dates (write_stamp of the layout flow).
+$(SYNTH_DIR)/synth.md5: FORCE
+	$(call write_stamp,$(RTL) $(SDC) tools/synth.tcl,$(LEVEL))
+
+$(SYNTH_DIR)/wmv.v: $(SYNTH_DIR)/synth.md5
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(KIT),$(SYNTH_DIR),$(SDC),$(RTL))
 	test -s $@
