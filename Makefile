@@ -24,7 +24,7 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include checks/sim.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
-.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts
+.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables
 
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
@@ -157,3 +157,7 @@ signoff:
 
 versions:
 	@$(tool_versions)
+
+# The committed copies of the register cloning tables, which the placement stage writes.
+clone-tables:
+	for level in $(LEVELS); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done

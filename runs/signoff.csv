@@ -1,4 +1,20 @@
 name,figure,value
+wmv_asap7,bench_checks_per_kcycle,2000
+wmv_asap7,bench_record_to_freeze_cycles,8
+wmv_asap7,bench_tap_to_freeze_cycles,10
+wmv_asap7,cell_area_um2,4168.03
+wmv_asap7,core_area_um2,6246.8
+wmv_asap7,die_area_um2,6614.8
+wmv_asap7,excepted_endpoints,1232
+wmv_asap7,exceptions,7
+wmv_asap7,hold_slack_ns,0.002999
+wmv_asap7,max_delays_ns,0.943
+wmv_asap7,period_ns,0.943
+wmv_asap7,power_mw,14.3261
+wmv_asap7,setup_slack_ns,0.059158
+wmv_asap7,synth_cells,21491
+wmv_asap7,timed_endpoints,24259
+wmv_asap7,wire_length_um,206665
 wmv_ihp,bench_checks_per_kcycle,2000
 wmv_ihp,bench_record_to_freeze_cycles,8
 wmv_ihp,bench_tap_to_freeze_cycles,10
