@@ -15,3 +15,6 @@ grid_stack_columns,0c5530f,wmv_asap7,eco,0.0466,0,0.0053,0 edges short,0,4191,4-
 grid_pitch16,0c5530f,wmv_asap7,eco,0.0407,0,0.0038,0 edges short,0,4174,16 um symmetric pairs (pitch change not committed): sign-off drop VDD 3.48% VSS 3.82%
 grid_paired_5col,e4f0c12,wmv_asap7,eco,0.0470,0,0.0038,0 edges short,0,,8 pairs 2 um apart: drop 1.84%/1.20%; DRC M5.W.3 (0.48 um pad)
 grid_paired_4col,772e78c,wmv_asap7,eco,0.0527,0,0.0034,0 edges short,0,4168,sign-off timing and layout pass: setup 0.0592 hold 0.0030 drop 2.29%; DRC and LVS pass
+signoff_whole,0c5530f,wmv_ihp,signoff,0.0444,0,0.0380,0 edges short,0,643599,whole sign-off --record: SIGNOFF PASS (28 checks); drop 0.39%; project scripts pass
+signoff_whole,7927fb2,wmv_asap7,signoff,0.0592,0,0.0030,0 edges short,0,4168,whole sign-off --record: SIGNOFF PASS (27 checks); drop 2.29%; SLVT 5.4%; project scripts pass
+clean_rebuild,4fb06d4,both,gds,,,,,,,clean checkout make layout: DEF and netlists byte-identical to the signed-off ones; GDS equal by strmcmp
