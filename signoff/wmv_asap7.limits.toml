@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 92000                      # twice the planned 46,000
+cells = 43000                      # twice the corrected planned 21,500
 
 [timing]
 max_delay_ns = 0.943                # one clk period
@@ -115,3 +115,7 @@ max = 18
 [[goal]]
 figure = "bench_record_to_freeze_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                # outline at 58% starting utilization, RTL freeze
+max = 6620
