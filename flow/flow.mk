@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/pin_order.txt $(COMMON) flow/scr
   $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)/tracks.tcl)
 PLACE_INPUTS := $(FLOW_SDC) $(COMMON) flow/$(LEVEL)/place.tcl
 
-ROUTE_INPUTS := $(PLACE_INPUTS) flow/scripts/clock_report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl
+ROUTE_INPUTS := $(PLACE_INPUTS) flow/scripts/extract.tcl flow/scripts/clock_report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl
 
 export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR REPORT_DIR
 
@@ -127,6 +127,16 @@ route-picture: $(FINAL_DIR)/wmv.gds
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DIR)/wmv.def IMAGE=doc/images/$(LEVEL)_route.png IMAGE_WIDTH=480 \
 	  HIDDEN_LAYERS="$(STRAP_LAYERS_$(LEVEL))" $(VIEWER) flow/scripts/picture.tcl > $(LOG_DIR)/route_picture.log 2>&1
+
+# The unit picture colours the final placement by unit and marks the ports; its log counts the cells of each unit.
+PICTURE_DIR ?= build/pictures
+.PHONY: unit-picture
+unit-picture: $(FINAL_DIR)/wmv.gds
+	mkdir -p doc/images $(PICTURE_DIR)
+	$(KLAYOUT) -zz -r flow/scripts/unit_picture.py -rd inputs=$(FINAL_DIR)/gds_inputs.txt -rd level=$(LEVEL) \
+	  -rd image=doc/images/$(LEVEL)_units.png > $(PICTURE_DIR)/$(LEVEL)_units.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/$(LEVEL)_units.log; exit 1; }
+	tail -3 $(PICTURE_DIR)/$(LEVEL)_units.log
 
 # The floorplan check in CI reads the floorplan and the globally placed design with its chains.
 check-floorplan: $(PLACE_DIR)/gp.odb

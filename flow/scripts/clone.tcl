@@ -4,39 +4,51 @@ read_stage gp
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
+set block $::block
 set db [ord::get_db]
 set period [get_property [get_clocks clk] period]
 
-proc is_buffer {master} {
-  global buffer_of
+proc cell_kind {master} {
+  global kind_of
   set name [$master getName]
-  if {![info exists buffer_of($name)]} {
+  if {![info exists kind_of($name)]} {
     set cell [lindex [get_lib_cells */$name] 0]
-    set buffer_of($name) [expr {$cell ne "" && [get_property $cell is_buffer]}]
+    set kind_of($name) other
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind_of($name) buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind_of($name) inverter
+    }
   }
-  return $buffer_of($name)
+  return $kind_of($name)
 }
 
-# Sinks behind the buffers of a net; the buffers are gathered for removal.
-proc leaf_loads {net buffers_name} {
+# Sinks behind the buffers and inverters of a net, each with the number of inversions on its way (0 or 1);
+# the buffers and inverters are gathered, since the copies take over their loads.
+proc leaf_loads {net tree_name {parity 0}} {
   global scan_pins
-  upvar $buffers_name buffers
+  upvar $tree_name tree
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[is_buffer [$inst getMaster]] && ![$inst isDoNotTouch]} {
-      lappend buffers $inst
+    set kind [cell_kind [$inst getMaster]]
+    if {$kind ne "other" && ![$inst isDoNotTouch]} {
+      lappend tree $inst
+      set flip [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[leaf_loads [$output getNet] buffers]
+          if {[llength [[$output getNet] getBTerms]] > 0} {
+            return {}
+          }
+          lappend loads {*}[leaf_loads [$output getNet] tree $flip]
         }
       }
     } elseif {[[$iterm getMTerm] getName] ne [dict get $scan_pins input] || ![is_scan_flop $inst]} {
-      lappend loads $iterm
+      lappend loads [list $iterm $parity]
     }
   }
   return $loads
@@ -118,46 +130,106 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL" || ![is_scan_flop $inst]} {
     continue
   }
+  # Synchronizer stages are never copied, because parallel copies of a second stage can resolve one
+  # metastable first stage differently in the same cycle.
+  if {[string match {*_sync.stage_*} [$inst getName]]} {
+    continue
+  }
   foreach pin [dict get $scan_pins outputs] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
       continue
     }
-    set buffers {}
-    set loads [leaf_loads [$iterm getNet] buffers]
-    if {[llength $loads] < $clone_min_fanout || [box_span $loads] < $clone_min_span} {
+    set tree {}
+    set loads [leaf_loads [$iterm getNet] tree]
+    if {[llength $loads] < $clone_min_fanout || [box_span [lmap load $loads {lindex $load 0}]] < $clone_min_span} {
       continue
     }
     set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
     if {$slack > $clone_slack_margin * $period} {
       continue
     }
-    lappend candidates [list $inst $pin $slack [llength $loads] $buffers]
+    lappend candidates [list $inst $pin $slack [llength $loads] $tree $loads]
   }
 }
 puts "cloning: [llength $candidates] registers"
 
 # COPIES
+# The register and each copy drive one group of the leaf loads, with an inverter of their own for the loads
+# that sat behind an odd number of inverters. The old buffer and inverter tree is removed; repair after
+# placement buffers the new nets again where they need it.
+proc group_centre {group} {
+  set sx 0.0; set sy 0.0
+  foreach load $group { lassign [iterm_point $load] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+  set n [llength $group]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc drive_group {driver pin net members parity_of name} {
+  global block clone_inverter
+  set even {}
+  set odd {}
+  foreach load $members {
+    if {[dict get $parity_of $load]} { lappend odd $load } else { lappend even $load }
+  }
+  foreach load $even {
+    $load connect $net
+  }
+  if {[llength $odd] > 0} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $clone_inverter] ${name}_inverter]
+    set inverted [odb::dbNet_create $block ${name}_inverted]
+    foreach iterm [$inverter getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $net } elseif {[$iterm isOutputSignal]} { $iterm connect $inverted }
+    }
+    foreach load $odd {
+      $load connect $inverted
+    }
+    lassign [group_centre $odd] cx cy
+    $inverter setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $inverter setPlacementStatus PLACED
+  }
+}
+
 set table [open $report_dir/clone_list.txt w]
 set copy_index 0
 foreach candidate [lsort -real -index 2 $candidates] {
-  lassign $candidate inst pin slack fanout buffers
+  lassign $candidate inst pin slack fanout
   set iterm [$inst findITerm $pin]
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}[lmap buffer $buffers {get_full_name [sta::db_inst_to_sta $buffer]}]
+  set net [$iterm getNet]
+  set tree {}
+  set loads [leaf_loads $net tree]
+  set parity_of [dict create]
+  foreach load $loads {
+    dict set parity_of [lindex $load 0] [lindex $load 1]
   }
-  set loads [leaf_loads [$iterm getNet] buffers]
-  set count [expr {min($clone_max_copies, max(2, int(ceil([llength $loads] / double($clone_loads_per_copy)))))}]
-  set groups [cluster_loads $loads $count]
+  set sinks [dict keys $parity_of]
+  set count [expr {min($clone_max_copies, max(2, int(ceil([llength $sinks] / double($clone_loads_per_copy)))))}]
+  set groups [cluster_loads $sinks $count]
+
+  # the loads leave the old tree, which is then removed with its nets
+  foreach load $sinks {
+    $load disconnect
+  }
+  set tree_nets {}
+  foreach cell [lsort -unique $tree] {
+    foreach pin_of_cell [$cell getITerms] {
+      if {[$pin_of_cell isOutputSignal] && [$pin_of_cell getNet] ne "NULL"} {
+        lappend tree_nets [$pin_of_cell getNet]
+      }
+    }
+    odb::dbInst_destroy $cell
+  }
+  foreach tree_net [lsort -unique $tree_nets] {
+    odb::dbNet_destroy $tree_net
+  }
 
   # the register keeps the group nearest to it
   lassign [flop_center $inst] x0 y0
   set groups [lsort -real -index 0 [lmap group $groups {
-    set sx 0.0; set sy 0.0
-    foreach load $group { lassign [iterm_point $load] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
-    set n [llength $group]
-    list [expr {abs($sx / $n - $x0) + abs($sy / $n - $y0)}] [expr {$sx / $n}] [expr {$sy / $n}] $group
+    lassign [group_centre $group] cx cy
+    list [expr {abs($cx - $x0) + abs($cy - $y0)}] $cx $cy $group
   }]]
+  drive_group $inst $pin $net [lindex $groups 0 3] $parity_of "[$inst getName]_own"
   set copies {}
   foreach group [lrange $groups 1 end] {
     lassign $group - cx cy members
@@ -169,12 +241,9 @@ foreach candidate [lsort -real -index 2 $candidates] {
         [$copy findITerm $mterm] connect [$original getNet]
       }
     }
-    set net [odb::dbNet_create $block "${name}_out"]
-    [$copy findITerm $pin] connect $net
-    foreach load $members {
-      $load disconnect
-      $load connect $net
-    }
+    set copy_net [odb::dbNet_create $block "${name}_out"]
+    [$copy findITerm $pin] connect $copy_net
+    drive_group $copy $pin $copy_net $members $parity_of $name
     # two thirds of the way from the register to its loads
     $copy setLocation [expr {int($x0 + 2 * ($cx - $x0) / 3)}] [expr {int($y0 + 2 * ($cy - $y0) / 3)}]
     $copy setPlacementStatus PLACED

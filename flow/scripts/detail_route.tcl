@@ -27,10 +27,8 @@ write_stage routed $route_dir
 
 # TIMING ON EXTRACTED WIRES
 # The database is written first, because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $route_dir/routed.spef
-read_spef $route_dir/routed.spef
+source $flow_dir/scripts/extract.tcl
+extract_wires $route_dir/routed.spef
 report_slack_table $report_dir/route_slack.rpt
 report_clock_tree $report_dir/route_tree.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

@@ -12,12 +12,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file mkdir $eco_dir
 
+source $flow_dir/scripts/extract.tcl
 proc extract {name} {
-  global rcx_rules eco_dir
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $eco_dir/$name.spef
-  read_spef $eco_dir/$name.spef
+  global eco_dir
+  extract_wires $eco_dir/$name.spef
 }
 
 proc limit_misses {} {

@@ -12,6 +12,9 @@ set slew_margin 5                        ;# percent
 
 # EXTRACTION
 set rcx_rules $platform/rcx_patterns.rules
+# Cut resistances in ohms, as the kit's wire estimates give them (V9 as V8)
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set extraction_scale {slow 1 fast 1}     ;# the kit has one set of rules
 
 # FILL
 # Every row is filled; the taps stay. Each gap takes the filler of its neighbours' threshold flavour.

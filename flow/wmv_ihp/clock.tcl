@@ -14,4 +14,4 @@ set trunk_rule {-width *2 -spacing *2}
 
 # REPAIR AFTER THE TREE
 set setup_margin 0.15
-set hold_margin 0.03
+set hold_margin 0.06

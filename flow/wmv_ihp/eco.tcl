@@ -1,6 +1,7 @@
 # ECO
 # Times in ns. Repairs on the extracted wires aim at these margins; where nothing misses no cell changes and the wires stay.
-# Sign-off's slow corner takes the extracted capacitance times 1.12 and read the worst setup path 0.14 ns below
-# this session's nominal extraction, so setup keeps 0.2 ns back.
-set eco_setup_margin 0.2
-set eco_hold_margin 0.02
+# With each corner's capacitance scaled as sign-off scales it, the flow's slow-corner setup slack is 0.03 ns or more
+# below sign-off's at the worst endpoints, and its hold slack up to 0.026 ns above it. Hold keeps twice that back
+# (runs record "Timing correlation of the flow and sign-off").
+set eco_setup_margin 0.05
+set eco_hold_margin 0.06

@@ -14,6 +14,10 @@ set slew_margin 10                       ;# percent
 
 # EXTRACTION
 set rcx_rules $platform/IHP_rcx_patterns.rules
+# Cut resistances in ohms. The technology LEF leaves Via3 without one; it takes the 20 ohms of the other vias.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia2 2.2}
+# Capacitance of the kit's max and min extraction against its nominal rules
+set extraction_scale {slow 1.12 fast 0.88}
 
 # FILL
 # Plain fill only: decap cells break the Metal1 spacing rule M1.b.
