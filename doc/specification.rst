@@ -651,6 +651,45 @@ in columns on either side, lane 0 to the west, with interpolation in the south o
 each column and refilter and compare to the north. Placement is guided by the
 pins, and fences are added only where the layout picture shows the lanes mixing.
 
+The two pictures below show the final placement of each level with every unit in
+a colour of its own. They are drawn by ``make unit-picture`` from the final
+database of wmv_asap7 (run grid_paired_4col, commit 772e78c) and of wmv_ihp (run
+eco_margin, commit e0c3831), the two databases that pass sign-off in run
+signoff_whole. The legend is part of each picture.
+
+* A register takes the unit of its instance name. Logic takes the unit of the
+  registers that it feeds, or of the registers that drive it where it feeds none.
+* Clock buffers and clock gates are black. Repair, hold, port and scan buffers,
+  tie cells and the reset synchronizers are dark grey, and fill and tap cells
+  light grey. The lane regions are dashed.
+* Each port is a tick outside the die in the colour of the unit that it reaches,
+  so the south edge shows the engine's port order from west to east. The long
+  ticks are on M5 (ASAP7) or Metal2 (IHP) and the short ones on M3 or Metal4. The
+  scan ports on the west edge are grey.
+
+Both levels show the same arrangement. Each lane fills its column. The tap input
+registers form the band along the south edge, and those of pixels 1 and 2 also
+climb the inner edges of the lane columns. The record intake, held slots
+included, runs from the record pins up the west side of the centre column, with
+the CRC check beside it. The fold check fills the north of the centre column,
+freeze control and the register file its middle and south, and the register
+port sits at the south next to its pins.
+
+The clock buffers that drive the lanes stand outside the lane regions, in the
+band below them and along their inner edges, because the placer keeps every
+cell outside a lane's group out of its region. Only the seven clock gates of
+each lane are inside.
+
+.. figure:: images/wmv_asap7_units.png
+   :width: 100%
+
+   wmv_asap7 placement by unit (die 115.02 x 57.51 um).
+
+.. figure:: images/wmv_ihp_units.png
+   :width: 100%
+
+   wmv_ihp placement by unit (die 1413.72 x 706.86 um).
+
 
 Power grid
 ----------
