@@ -1,6 +1,5 @@
 import os
 import re
-import sys
 
 import klayout.db as db
 
@@ -50,7 +49,7 @@ layout = db.Layout()
 layout.read(settings["def"], options)
 top = layout.cell(settings["top"])
 if top is None:
-    sys.exit("no top cell %s in %s" % (settings["top"], settings["def"]))
+    raise RuntimeError("no top cell %s in %s" % (settings["top"], settings["def"]))
 
 # CELLS WITHOUT A LAYOUT
 # Every instantiated LEF macro must come from the cells' GDS, or the stream would hold its LEF outline only.
@@ -66,7 +65,7 @@ for path in settings["gds"]:
 used = {layout.cell(index).name for index in top.each_child_cell()}
 missing = (used & macros) - cell_names
 if missing:
-    sys.exit("cells without a layout: %s" % ", ".join(sorted(missing)[:20]))
+    raise RuntimeError("cells without a layout: %s" % ", ".join(sorted(missing)[:20]))
 
 # PORT SHAPES
 for source, target in settings["pin_copy"]:
