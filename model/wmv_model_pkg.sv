@@ -556,11 +556,14 @@ package wmv_model_pkg;
 
   // CONTROL SIDE
   // Sampler, configuration, freeze control and the register file. One object is one candidate history:
-  // the edge W at which the clk side performs an access is not visible at the pins.
+  // the edge W at which the clk side performs an access is not visible at the pins, and neither is
+  // which checks in flight at W took the old value of the register written.
   class wmv_control_model;
     config_t cfg;
     config_t cfg_before;                          // value before the latest write
     longint cfg_write_edge;
+    bit record_switched;                         // a record in flight at the latest write took the new value
+    bit beat_switched;
     logic [15:0] lfsr;
     logic [1:0] pick [RING];                     // sampler base of each beat in flight
     logic current_tag;
@@ -576,14 +579,15 @@ package wmv_model_pkg;
     logic [31:0] access_rdata;
     logic [31:0] access_rdata_other;             // also accepted: an empty log may read its old fields or 0
     bit access_met_fault;                        // a fault reached freeze control at the access edge
-
-    string order_issue;                          // set when a free order changes an outcome
+    int took_old;                                // changed checks in flight at a write, by the value taken
+    int took_new;
 
     function new();
       reset();
       out = '0;
       access_state = ACCESS_IDLE;
-      order_issue = "";
+      took_old = 0;
+      took_new = 0;
     endfunction
 
     function wmv_control_model copy();
@@ -596,6 +600,8 @@ package wmv_model_pkg;
       cfg = config_reset();
       cfg_before = cfg;
       cfg_write_edge = -100;
+      record_switched = 0;
+      beat_switched = 0;
       lfsr = SEED_RESET;
       for (int i = 0; i < RING; i++)
         pick[i] = '0;
@@ -638,14 +644,15 @@ package wmv_model_pkg;
         return 0;
       if (freeze_state != other.freeze_state || fault_state != other.fault_state || out != other.out)
         return 0;
-      if (access_state != other.access_state || order_issue != other.order_issue)
+      if (access_state != other.access_state)
         return 0;
       if (access_state == ACCESS_DONE
           && (access_rdata != other.access_rdata || access_rdata_other != other.access_rdata_other
               || access_reset_count != other.access_reset_count))
         return 0;
       if (edge_number - cfg_write_edge <= TAP_AGE + 2 || edge_number - other.cfg_write_edge <= TAP_AGE + 2)
-        if (cfg_before != other.cfg_before || cfg_write_edge != other.cfg_write_edge)
+        if (cfg_before != other.cfg_before || cfg_write_edge != other.cfg_write_edge
+            || record_switched != other.record_switched || beat_switched != other.beat_switched)
           return 0;
       for (int age = 1; age <= TAP_AGE; age++)
         if (pick[int'((edge_number - age) % RING)] != other.pick[int'((edge_number - age) % RING)])
@@ -653,23 +660,61 @@ package wmv_model_pkg;
       return 1;
     endfunction
 
-    function void note_order(string text);
-      if (order_issue == "")
-        order_issue = text;
+    // FREE ORDER
+    // A record or beat sampled at or before the write edge W and still in flight may be checked with the
+    // old or the new value of the register written. Inputs that took the old value come first, and both
+    // lanes of a beat take the same value. A check is in doubt when the two values give different kinds
+    // and no earlier input has taken the new value yet; the enables are those at freeze control.
+    function automatic void record_kinds(arrivals_t in, output logic [3:0] kind_new, output logic [3:0] kind_old);
+      kind_new = record_mask(in.record_raw, cfg) & cfg.control[4:1];
+      kind_old = record_mask(in.record_raw, cfg_before) & cfg.control[4:1];
     endfunction
 
-    // One rising edge of clk. perform says that this history performs the pending access here.
-    function void step(arrivals_t in, access_t access, bit perform, real now, int reset_count);
+    function automatic void lane_kinds(arrivals_t in, int k, output logic [1:0] kind_new, output logic [1:0] kind_old);
+      int p;
+      p = (int'(pick[int'(in.beat_edge % RING)]) + k) % 4;
+      kind_new = pixel_mask(in.lane_pixel[p], cfg.tolerance) & cfg.control[6:5];
+      kind_old = pixel_mask(in.lane_pixel[p], cfg_before.tolerance) & cfg.control[6:5];
+    endfunction
+
+    function bit record_in_doubt(arrivals_t in);
+      logic [3:0] kind_new;
+      logic [3:0] kind_old;
+      if (in.in_reset || !in.record_event || in.record_edge > cfg_write_edge || record_switched)
+        return 0;
+      record_kinds(in, kind_new, kind_old);
+      return kind_new != kind_old;
+    endfunction
+
+    function bit beat_in_doubt(arrivals_t in);
+      if (in.in_reset || !in.lane_event || in.beat_edge > cfg_write_edge || beat_switched)
+        return 0;
+      for (int k = 0; k < LANES; k++) begin
+        logic [1:0] kind_new;
+        logic [1:0] kind_old;
+        lane_kinds(in, k, kind_new, kind_old);
+        if (kind_new != kind_old)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // One rising edge of clk. perform says that this history performs the pending access here, and
+    // record_new and beat_new which value a check in doubt takes.
+    function void step(arrivals_t in, access_t access, bit perform, real now, int reset_count,
+                       bit record_new = 1, bit beat_new = 1);
       logic [3:0] record_kind;
       logic [1:0] lane_kind [LANES];
-      logic [5:0] enables;
-      logic [5:0] enables_then;
+      bit record_doubt;
+      bit beat_doubt;
       bit any_fault;
       bit set_freeze;
       bit clear_freeze;
       bit rearm;
       bit logged;
-      logic [23:0] limit_then;
+
+      record_doubt = record_in_doubt(in);
+      beat_doubt = beat_in_doubt(in);
 
       if (in.in_reset) begin
         reset();
@@ -698,28 +743,39 @@ package wmv_model_pkg;
         end
       end
 
-      // events at freeze control, checked with the value in effect and with the value before the latest write
-      enables = cfg.control[6:1];
-      enables_then = cfg_before.control[6:1];
-      limit_then = cfg_before.limit;
+      // events at freeze control, with the enables and limit in effect at this edge
       record_kind = '0;
       if (in.record_event) begin
-        record_kind = record_mask(in.record_raw, cfg) & enables[3:0];
-        if (in.record_edge <= cfg_write_edge
-            && record_kind != (record_mask(in.record_raw, cfg_before) & enables_then[3:0]))
-          note_order($sformatf("record sampled at edge %0d, write at edge %0d", in.record_edge, cfg_write_edge));
+        logic [3:0] kind_old;
+        record_kinds(in, record_kind, kind_old);
+        if (record_doubt && !record_new)
+          record_kind = kind_old;
+        if (record_doubt && record_new)
+          record_switched = 1;
+        if (in.record_edge <= cfg_write_edge && record_kind != kind_old)
+          took_new++;
+        else if (in.record_edge <= cfg_write_edge && record_doubt)
+          took_old++;
       end
-      for (int k = 0; k < LANES; k++) begin
-        lane_kind[k] = '0;
-        if (in.lane_event) begin
-          int p;
-          p = (int'(pick[int'(in.beat_edge % RING)]) + k) % 4;
-          lane_kind[k] = pixel_mask(in.lane_pixel[p], cfg.tolerance) & enables[5:4];
-          if (in.beat_edge <= cfg_write_edge
-              && lane_kind[k] != (pixel_mask(in.lane_pixel[p], cfg_before.tolerance) & enables_then[5:4]))
-            note_order($sformatf("beat sampled at edge %0d, write at edge %0d", in.beat_edge, cfg_write_edge));
+      if (in.lane_event) begin
+        bit changed;
+        changed = 0;
+        for (int k = 0; k < LANES; k++) begin
+          logic [1:0] kind_old;
+          lane_kinds(in, k, lane_kind[k], kind_old);
+          if (beat_doubt && !beat_new)
+            lane_kind[k] = kind_old;
+          changed |= lane_kind[k] != kind_old;
         end
-      end
+        if (beat_doubt && beat_new)
+          beat_switched = 1;
+        if (in.beat_edge <= cfg_write_edge && changed)
+          took_new++;
+        else if (in.beat_edge <= cfg_write_edge && beat_doubt)
+          took_old++;
+      end else
+        for (int k = 0; k < LANES; k++)
+          lane_kind[k] = '0;
 
       // banks
       if (in.record_event && in.record_start) begin
@@ -742,23 +798,13 @@ package wmv_model_pkg;
           end
         end
 
-      // freeze: the limit in effect, and the one before the latest write for events sampled at or before it
+      // freeze: the limit in effect at this edge
       set_freeze = 0;
-      if (in.record_event && record_kind != 0) begin
-        bit now_set;
-        now_set = bank[in.record_tag].frame_faults >= cfg.limit;
-        set_freeze |= now_set;
-        if (in.record_edge <= cfg_write_edge && now_set != (bank[in.record_tag].frame_faults >= limit_then))
-          note_order("freeze limit written while a record fault was in flight");
-      end
+      if (in.record_event && record_kind != 0)
+        set_freeze |= bank[in.record_tag].frame_faults >= cfg.limit;
       for (int k = 0; k < LANES; k++)
-        if (in.lane_event && lane_kind[k] != 0) begin
-          bit now_set;
-          now_set = bank[in.lane_tag].frame_faults >= cfg.limit;
-          set_freeze |= now_set;
-          if (in.beat_edge <= cfg_write_edge && now_set != (bank[in.lane_tag].frame_faults >= limit_then))
-            note_order("freeze limit written while a pixel fault was in flight");
-        end
+        if (in.lane_event && lane_kind[k] != 0)
+          set_freeze |= bank[in.lane_tag].frame_faults >= cfg.limit;
       if (set_freeze)
         freeze_state = 1'b1;
       else if (clear_freeze)
@@ -808,6 +854,8 @@ package wmv_model_pkg;
           cfg_before = cfg;
           cfg = next;
           cfg_write_edge = in.edge_number;
+          record_switched = 0;
+          beat_switched = 0;
         end
       end
     endfunction
@@ -828,8 +876,9 @@ package wmv_model_pkg;
     int access_edges;                            // clk edges since C0
     bit access_saw_reset;
     real reset_end;                              // last edge of the latest clk reset
-    string order_issue;
     int most_histories;
+    int record_doubts;                           // edges with a record or beat in doubt in some history
+    int beat_doubts;
 
     function new();
       wmv_control_model first;
@@ -841,8 +890,9 @@ package wmv_model_pkg;
       access_open = 0;
       access_dropped = 0;
       reset_end = 0.0;
-      order_issue = "";
       most_histories = 1;
+      record_doubts = 0;
+      beat_doubts = 0;
     endfunction
 
     function bit known();
@@ -861,6 +911,8 @@ package wmv_model_pkg;
     function arrivals_t clk_edge(pins_t pins, real now);
       wmv_control_model next [$];
       bit may_perform;
+      bit record_doubt_here;
+      bit beat_doubt_here;
       last = inputs.step(pins);
       if (last.in_reset)
         reset_end = now;
@@ -869,30 +921,47 @@ package wmv_model_pkg;
         if (last.in_reset || pins.rst_n !== 1'b1)
           access_saw_reset = 1;
       end
-      // the request needs two clk edges to pass the synchronizer; one edge of margin either side
-      may_perform = access_open && !last.in_reset && access_edges >= 2
-                    && (!access_tight || access_saw_reset || access_edges <= 5)
+      // W is the third or fourth clk edge after C0 when the port was idle and no reset came near, and
+      // otherwise the second edge or any later one
+      may_perform = access_open && !last.in_reset
+                    && (access_tight && !access_saw_reset ? access_edges == 3 || access_edges == 4 : access_edges >= 2)
                     && (!access_dropped || now <= access_cutoff);
+      // each history splits on whether it performs the access here, then on the value that a check in
+      // doubt takes
+      record_doubt_here = 0;
+      beat_doubt_here = 0;
       foreach (history[i]) begin
-        if (may_perform && history[i].access_state == ACCESS_PENDING) begin
-          wmv_control_model twin;
-          twin = history[i].copy();
-          twin.step(last, access, 1, now, inputs.reset_count);
-          next.push_back(twin);
+        wmv_control_model base [$];
+        if (may_perform && history[i].access_state == ACCESS_PENDING)
+          base.push_back(history[i].copy());
+        base.push_back(history[i]);
+        foreach (base[b]) begin
+          bit perform;
+          bit record_doubt;
+          bit beat_doubt;
+          perform = b + 1 < base.size();
+          record_doubt = base[b].record_in_doubt(last);
+          beat_doubt = base[b].beat_in_doubt(last);
+          record_doubt_here |= record_doubt;
+          beat_doubt_here |= beat_doubt;
+          for (int record_new = 0; record_new <= int'(record_doubt); record_new++)
+            for (int beat_new = 0; beat_new <= int'(beat_doubt); beat_new++) begin
+              wmv_control_model variant;
+              variant = record_new == int'(record_doubt) && beat_new == int'(beat_doubt) ? base[b] : base[b].copy();
+              variant.step(last, access, perform, now, inputs.reset_count, record_new != 0, beat_new != 0);
+              next.push_back(variant);
+            end
         end
-        history[i].step(last, access, 0, now, inputs.reset_count);
-        next.push_back(history[i]);
       end
       history = next;
+      record_doubts += int'(record_doubt_here);
+      beat_doubts += int'(beat_doubt_here);
       if (access_open && access_dropped && now > access_cutoff) begin
         foreach (history[i])
           history[i].access_state = ACCESS_IDLE;
         access_open = 0;
         access_dropped = 0;
       end
-      foreach (history[i])
-        if (history[i].order_issue != "" && order_issue == "")
-          order_issue = history[i].order_issue;
       merge(last.edge_number);
       if (history.size() > most_histories)
         most_histories = history.size();

@@ -99,7 +99,6 @@ module wmv_tb;
     longint clk_edges = 0;                         // rising clk edges so far, the latest is this number
     longint cfg_edges = 0;
     arrivals_t arrivals = '0;
-    bit order_reported = 0;
     int most_histories = 1;
 
     // FAILURES
@@ -134,10 +133,6 @@ module wmv_tb;
       arrivals = model.clk_edge(pins, $realtime);
       if (access_open && (vif.rst_n !== 1'b1 || arrivals.in_reset))
         access_saw_reset = 1;
-      if (model.order_issue != "" && !order_reported) begin
-        order_reported = 1;
-        fail_now({"the bench let a free order decide an outcome: ", model.order_issue});
-      end
       if (model.history.size() > most_histories)
         most_histories = model.history.size();
       if (model.history.size() > 200)
