@@ -161,6 +161,7 @@ module wmv_tb;
         end
       end
       freeze_before = vif.freeze;
+      stream_step();
     endfunction
 
     // REGISTER PORT
@@ -585,6 +586,100 @@ module wmv_tb;
       drive.rec_valid = 1'b0;
       drive.tap_valid = 1'b0;
       traffic_busy = 0;
+    endtask
+
+    // STREAMS
+    // A record and a beat in every cycle for long runs. The falling clk edge drives them, so a stream costs
+    // no task wake-up per cycle. The beats repeat the 64 beats of one tile of stream_vertex, and the
+    // records repeat one record.
+    logic [127:0] stream_vertex = '0;
+    logic [31:0] stream_pos [64];
+    logic [119:0] stream_rgb [64];
+    logic [479:0] stream_src [64];
+    logic [95:0] stream_addr [64];
+    bit stream_records = 0;
+    bit stream_beats = 0;
+    bit stream_stop = 0;
+    longint stream_left = 0;
+    longint stream_index = 0;
+
+    // Beats of one tile of vertex, with channel G of every pixel moved by error when it is not 0.
+    function automatic void stream_tile(logic [127:0] vertex, int error);
+      injection_t kept [longint];
+      tile_t t;
+      kept = inject_beat;
+      inject_beat.delete();
+      stream_vertex = vertex;
+      t = make_tile(0, vertex);
+      for (int beat = 0; beat < 64; beat++) begin
+        if (error != 0)
+          inject_beat[beats_sent] = fault_at(INJECT_CHANNEL, TARGET_ALL, error, 1);
+        make_beat(t, beat, -1);
+        inject_beat.delete();
+        stream_pos[beat] = drive.tap_pos;
+        stream_rgb[beat] = drive.tap_rgb;
+        stream_src[beat] = drive.tap_src;
+        stream_addr[beat] = drive.tap_addr;
+      end
+      inject_beat = kept;
+    endfunction
+
+    function void stream_step();
+      if (stream_left > 0) begin
+        drive.rec_valid = stream_records;
+        drive.tap_valid = stream_beats;
+        drive.tap_pos = stream_pos[stream_index % 64];
+        drive.tap_rgb = stream_rgb[stream_index % 64];
+        drive.tap_src = stream_src[stream_index % 64];
+        drive.tap_addr = stream_addr[stream_index % 64];
+        stream_index++;
+        stream_left--;
+        stream_stop = stream_left == 0;
+      end else if (stream_stop) begin
+        drive.rec_valid = 1'b0;
+        drive.tap_valid = 1'b0;
+        stream_stop = 0;
+      end
+    endfunction
+
+    // Sends a lead record alone, then starts cycles of the stream and returns. The lead record is tile 0
+    // when it starts a frame, and otherwise the stream's own record. Stream records carry tile, with the
+    // CRC flipped by crc_flip.
+    task automatic start_stream(longint cycles, bit frame_start, logic [15:0] tile, logic [31:0] crc_flip,
+                                bit records = 1, bit beats = 1);
+      logic [31:0] crc;
+      crc = crc32_record(stream_vertex, tile) ^ crc_flip;
+      next_cycle();
+      if (frame_start)
+        drive_record(16'd0, stream_vertex, crc32_record(stream_vertex, 16'd0));
+      else
+        drive_record(tile, stream_vertex, crc);
+      drive.tap_valid = 1'b0;
+      next_cycle();
+      drive.rec_valid = 1'b0;
+      drive.rec_tile = tile;
+      drive.rec_crc = crc;
+      stream_records = records;
+      stream_beats = beats;
+      stream_index = 0;
+      stream_left = cycles;
+    endtask
+
+    task automatic wait_stream();
+      while (stream_left > 0 || stream_stop) begin
+        if (stream_left > 4)
+          #(real'(clk_period_ps) * real'(stream_left - 4) / 1000.0);
+        next_cycle();
+      end
+    endtask
+
+    // Waits until the stream has sent cycles beats.
+    task automatic wait_stream_index(longint cycles);
+      while (stream_index < cycles) begin
+        if (cycles - stream_index > 4)
+          #(real'(clk_period_ps) * real'(cycles - stream_index - 4) / 1000.0);
+        next_cycle();
+      end
     endtask
 
     task automatic idle(int cycles);
@@ -1670,6 +1765,79 @@ module wmv_tb;
       end
     endtask
 
+    // COUNT CARRIES
+    // A frame in each bank with a record fault and two pixel faults in every cycle, long enough to carry
+    // every count into bit 16. Freeze rises at a limit past the carry.
+    task automatic test_counts();
+      longint cycles;
+      logic [31:0] limit [2];
+      cycles = 65540;
+      limit[0] = 32'h0001_0000;
+      limit[1] = 32'h0001_FFFF;
+      stream_tile(grid_vertex(0, 4), 2);
+      for (int frame = 0; frame < 2; frame++) begin
+        configure(REG_FREEZE_LIMIT, limit[frame]);
+        start_stream(cycles, 1, 16'd1, 32'h0000_0001);
+        wait_stream();
+        drain();
+        expect_counts(int'(cycles), int'(2 * cycles), int'(2 * cycles), $sformatf("frame %0d", frame));
+        expect_masked(REG_STATUS, 32'h5, frame == 0 ? 32'h5 : 32'h1, $sformatf("frame %0d freeze and tag", frame));
+        clear_all();
+      end
+      expect_reg(REG_PREV_RECORD_FAULTS, cycles, "frame 0");
+      expect_reg(REG_PREV_PIXEL_FAULTS, 2 * cycles, "frame 0");
+      expect_reg(REG_PREV_PIXEL_CHECKS, 2 * cycles, "frame 0");
+      configure(REG_FREEZE_LIMIT, 32'd1);
+    endtask
+
+    // SATURATION
+    // One frame of 2^23 cycles, each with a record fault and two pixel faults. The frame-fault count
+    // saturates first and meets the highest limit, then the pixel counts saturate, and the record count
+    // reaches bit 23. The saturated bank must still freeze on a later fault and clear at the next frame
+    // start of its tag.
+    task automatic test_saturation();
+      longint cycles;
+      logic [31:0] value;
+      cycles = 64'd8388616;
+      configure(REG_FREEZE_LIMIT, 32'h00FF_FFFF);
+      stream_tile(grid_vertex(0, 4), 2);
+      start_stream(cycles, 1, 16'd1, 32'h0000_0001);
+
+      // just before and after the frame-fault count meets the limit, and after the pixel counts saturate
+      wait_stream_index(64'd5592300);
+      expect_masked(REG_STATUS, 32'h1, 32'h0, "frame faults below the limit");
+      wait_stream_index(64'd5592500);
+      expect_masked(REG_STATUS, 32'h1, 32'h1, "frame faults at the limit");
+      wait_stream_index(64'd8388620 - 64'd100);
+      read_reg(REG_CUR_PIXEL_FAULTS, value);
+      read_reg(REG_CUR_PIXEL_CHECKS, value);
+      wait_stream();
+      drain();
+      expect_counts(int'(cycles), 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
+
+      // after a clear, one more fault freezes again
+      clear_all();
+      start_stream(4, 0, 16'd1, 32'h0000_0001, 1, 0);
+      wait_stream();
+      drain();
+      expect_masked(REG_STATUS, 32'h5, 32'h5, "fault after saturation");
+      expect_counts(int'(cycles + 5), 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
+      clear_all();
+
+      // the next two frame starts move the saturated bank to PREV, then clear it
+      for (int frame = 0; frame < 2; frame++) begin
+        start_stream(64, 1, 16'd1, 32'h0, 1, 1);
+        wait_stream();
+        drain();
+        expect_counts(0, 128, 128, $sformatf("frame %0d after saturation", frame));
+        if (frame == 0)
+          expect_reg(REG_PREV_PIXEL_FAULTS, 24'hFF_FFFF, "saturated frame");
+      end
+      expect_reg(REG_PREV_PIXEL_FAULTS, 128, "frame before");
+      clear_all();
+      configure(REG_FREEZE_LIMIT, 32'd1);
+    endtask
+
     task automatic run_test(string name);
       case (name)
         "workload": test_workload();
@@ -1681,6 +1849,8 @@ module wmv_tb;
         "resets": test_resets();
         "reset_sweep": test_reset_sweep();
         "random": test_random();
+        "counts": test_counts();
+        "saturation": test_saturation();
         default: fail({"unknown test ", name});
       endcase
     endtask
@@ -1707,7 +1877,7 @@ module wmv_tb;
     task automatic run();
       fork
         begin
-          #(real'(clk_period_ps) * 400000.0 / 1000.0);
+          #(real'(clk_period_ps) * real'(test_name == "saturation" ? 9000000 : 400000) / 1000.0);
           fail_now("watchdog");
           finish_bench();
         end
