@@ -1203,12 +1203,11 @@ module wmv_tb;
       expect_reg(REG_CUR_PIXEL_FAULTS, 0, "one-tile frames");
     endtask
 
-    // SECOND REVIEW CASES
-    // A freeze clear and a log re-arm at the edge where a fault reaches freeze control. The fault is put
-    // at window index of the clk edges after the request is taken, so that one attempt meets the edge W.
-    int same_edge_hits [4] = '{0, 0, 0, 0};
-
-    task automatic same_edge_attempt(logic [31:0] command, int window_index);
+    // AIMED WRITES
+    // A write whose request is taken at a cfg_clk edge chosen ahead, with a beat fault that reaches freeze
+    // control window_index clk edges into the access (the first clk edge after C0 is index 1). W is index
+    // 3 or 4, so a sweep of the index puts the fault before, at and after W. Beats must flow in every cycle.
+    task automatic aimed_write(logic [5:0] addr, logic [31:0] value, int window_index, injection_t change);
       longint c0;
       longint c0_ps;
       longint first_after;
@@ -1220,9 +1219,18 @@ module wmv_tb;
       c0_ps = cfg_offset_ps + cfg_low_ps + (c0 - 1) * cfg_period_ps;
       first_after = (c0_ps - clk_low_ps) / clk_period_ps + 2;
       target = first_after + window_index - 1;
-      inject[target - TAP_AGE] = fault_at(INJECT_CHANNEL, TARGET_ALL, 3, 2);
-      id = post(1, REG_COMMAND, command, c0);
+      inject[target - TAP_AGE] = change;
+      id = post(1, addr, value, c0);
       wait_request(id, ignored);
+    endtask
+
+    // SECOND REVIEW CASES
+    // A freeze clear and a log re-arm at the edge where a fault reaches freeze control.
+    int same_edge_hits [4] = '{0, 0, 0, 0};
+
+    task automatic same_edge_attempt(logic [31:0] command, int window_index);
+      logic [31:0] ignored;
+      aimed_write(REG_COMMAND, command, window_index, fault_at(INJECT_CHANNEL, TARGET_ALL, 3, 2));
       if (model.access_met_fault())
         same_edge_hits[command]++;
       // the log and freeze state that the edge left
@@ -1765,6 +1773,105 @@ module wmv_tb;
       end
     endtask
 
+    // WRITE ORDER
+    // Writes of every register that a check in flight reads. In a dense stream every record or beat in
+    // flight at W changes its outcome with the value written, so the model's free order decides what it
+    // accepts. Each write is undone later in the same stream, so both directions are met.
+    task automatic dense_writes(string what, logic [5:0] addr, logic [31:0] value, logic [31:0] restore,
+                                int error, bit free);
+      int doubts;
+      int took_old;
+      int took_new;
+      doubts = model.record_doubts + model.beat_doubts;
+      took_old = model.first().took_old;
+      took_new = model.first().took_new;
+      stream_tile(grid_vertex(5, 8), error);
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        start_stream(360, 0, 16'd5, 32'h0);
+        idle(5 + 9 * attempt);
+        write_reg(addr, value);
+        idle(int'($urandom_range(10, 40)));
+        write_reg(addr, restore);
+        wait_stream();
+        drain();
+      end
+      doubts = model.record_doubts + model.beat_doubts - doubts;
+      $display("%s: %0d edges with a check in doubt, %0d changed checks in flight took the old value and %0d the new", what, doubts,
+               model.first().took_old - took_old, model.first().took_new - took_new);
+      if (free && doubts == 0)
+        fail($sformatf("%s: no check in flight met a write that changes it", what));
+      if (!free && doubts != 0)
+        fail($sformatf("%s: %0d edges with a check in doubt where the order is fixed", what, doubts));
+      clear_all();
+    endtask
+
+    // Freeze limit, freeze clear and log re-arm act at freeze control, at W. One fault is aimed at each
+    // edge around W, and both outcomes must be seen: freeze set or not (STATUS bit 0) or the fault logged
+    // or not (bit 1).
+    task automatic aimed_writes(string what, logic [5:0] addr, logic [31:0] value, logic [31:0] limit_before,
+                                bit fault_before, int status_bit);
+      int seen [2];
+      logic [31:0] status;
+      seen = '{0, 0};
+      for (int index = 0; index <= 7; index++) begin
+        configure(REG_FREEZE_LIMIT, limit_before);
+        configure(REG_COMMAND, 32'h1);
+        if (fault_before) begin
+          inject[clk_edges + 4] = fault_at(INJECT_ADDRESS_X, TARGET_ALL, 1);
+          drain();
+        end
+        aimed_write(addr, value, index, fault_at(INJECT_CHANNEL, TARGET_LANE + 0, 3, 2));
+        drain();
+        read_reg(REG_STATUS, status);
+        seen[status[status_bit]]++;
+      end
+      $display("%s: outcome 0 in %0d attempts and 1 in %0d", what, seen[0], seen[1]);
+      if (seen[0] == 0 || seen[1] == 0)
+        fail($sformatf("%s: the aimed faults gave one outcome only", what));
+    endtask
+
+    task automatic test_write_order();
+      bit stop;
+
+      // record checks: sign and area window
+      dense_writes("sign", REG_CONTROL, 32'h7F, 32'h7E, 0, 1);
+      dense_writes("area min", REG_AREA_MIN, 32'd65537, 32'h8000_0000, 0, 1);
+      dense_writes("area max", REG_AREA_MAX, 32'd65535, 32'h7FFF_FFFF, 0, 1);
+
+      // beat checks: tolerance of channel G, both ways
+      dense_writes("tolerance", REG_TOLERANCE, 32'h0000_0800, 32'h0, 2, 1);
+
+      // enables act at freeze control, so their order is fixed
+      dense_writes("channel enable", REG_CONTROL, 32'h3E, 32'h7E, 2, 0);
+      configure(REG_AREA_MIN, 32'd65537);
+      dense_writes("area enable", REG_CONTROL, 32'h6E, 32'h7E, 0, 0);
+      configure(REG_AREA_MIN, 32'h8000_0000);
+
+      // freeze control: limit lowered and raised, freeze clear, log re-arm
+      stop = 0;
+      fork
+        begin
+          while (!stop) begin
+            tile_t tiles [$];
+            for (int index = 0; index < 4; index++)
+              tiles.push_back(make_tile(index, grid_vertex(index, 4), int'($urandom_range(31)), 32));
+            send_tiles(tiles);
+          end
+        end
+        begin
+          aimed_writes("limit lowered", REG_FREEZE_LIMIT, 32'd1, 32'hFF_FFFF, 0, 0);
+          aimed_writes("limit raised", REG_FREEZE_LIMIT, 32'hFF_FFFF, 32'd1, 0, 0);
+          aimed_writes("freeze clear", REG_COMMAND, 32'h1, 32'd1, 1, 0);
+          aimed_writes("log re-arm", REG_COMMAND, 32'h2, 32'd1, 1, 1);
+          stop = 1;
+        end
+      join
+      drain();
+      inject.delete();
+      configure(REG_FREEZE_LIMIT, 32'd1);
+      clear_all();
+    endtask
+
     // COUNT CARRIES
     // A frame in each bank with a record fault and two pixel faults in every cycle, long enough to carry
     // every count into bit 16. Freeze rises at a limit past the carry.
@@ -1850,6 +1957,7 @@ module wmv_tb;
         "reset_sweep": test_reset_sweep();
         "random": test_random();
         "counts": test_counts();
+        "write_order": test_write_order();
         "saturation": test_saturation();
         default: fail({"unknown test ", name});
       endcase
