@@ -56,7 +56,9 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=random"
+      "+test=random",
+      "+test=counts",
+      "+test=write_order"
     ]
   },
   "spec": "doc/specification.rst",
