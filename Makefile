@@ -150,9 +150,17 @@ signoff-level: signoff-layout
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
+# The layouts of both levels are built side by side, each on four threads, since the thread count fixes the result.
+# The sign-off runs then follow one level at a time, because each takes most of the machine's memory.
+LAYOUT_THREADS ?= 4
+
+layout-run-%:
+	$(MAKE) --no-print-directory signoff-layout LEVEL=$* THREADS=$(LAYOUT_THREADS)
+
 signoff:
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix layout-run-,$(LEVELS)) || status=1; \
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; done; \
 	exit $$status
 
 versions:

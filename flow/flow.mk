@@ -138,6 +138,18 @@ unit-picture: $(FINAL_DIR)/wmv.gds
 	  || { tail -20 $(PICTURE_DIR)/$(LEVEL)_units.log; exit 1; }
 	tail -3 $(PICTURE_DIR)/$(LEVEL)_units.log
 
+# TIMING CORRELATION
+# The flow's own endpoint slack on the final layout beside sign-off's, from the last sign-off run of the level.
+SIGNOFF_TIMING ?= build/signoff/$(LEVEL)/timing/func
+.PHONY: timing-correlation
+timing-correlation: $(FINAL_DIR)/wmv.gds
+	test -d $(SIGNOFF_TIMING)
+	mkdir -p $(LEVEL_DIR)/correlation
+	SLACK_DIR=$(LEVEL_DIR)/correlation $(PNR) flow/scripts/slack_dump.tcl > $(LOG_DIR)/slack_dump.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/slack_dump.log; exit 1; }
+	$(PYTHON) flow/scripts/correlate.py --level $(LEVEL) --flow $(LEVEL_DIR)/correlation/flow_slack.tsv \
+	  --signoff $(SIGNOFF_TIMING) --out $(REPORT_DIR)/timing_correlation.txt
+
 # The floorplan check in CI reads the floorplan and the globally placed design with its chains.
 check-floorplan: $(PLACE_DIR)/gp.odb
 	CHECK_STAGE=floorplan DEF_FILE=$(PLACE_DIR)/floorplan.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 \
