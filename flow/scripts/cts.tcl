@@ -54,6 +54,42 @@ foreach net [$block getNets] {
   puts "gate [$driver getName]: $sinks registers behind a new buffer"
 }
 
+# CLOCK CELLS IN THE LANE REGIONS
+# The lane regions keep cells that belong to no group out, so legalisation would move the tree's cells for a lane
+# to the region's edge, hundreds of microns from their registers on IHP. A clock cell whose loads all belong to
+# one lane joins that lane's group, from the leaves up.
+set joined 1
+set clock_cells 0
+while {$joined > 0} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![is_buffer_master [$inst getMaster]]} {
+      continue
+    }
+    set groups {}
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend groups [[$load getInst] getGroup]
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {$clock_net && [llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $inst
+      incr joined
+      incr clock_cells
+    }
+  }
+}
+puts "clock cells joined to lane regions: $clock_cells"
+
 # TRUNK RULE
 # Clock nets that drive no register clock pin are trunks: they take double width and spacing.
 create_ndr -name clock_trunk {*}$trunk_rule
