@@ -18,3 +18,10 @@ grid_paired_4col,772e78c,wmv_asap7,eco,0.0527,0,0.0034,0 edges short,0,4168,sign
 signoff_whole,0c5530f,wmv_ihp,signoff,0.0444,0,0.0380,0 edges short,0,643599,whole sign-off --record: SIGNOFF PASS (28 checks); drop 0.39%; project scripts pass
 signoff_whole,7927fb2,wmv_asap7,signoff,0.0592,0,0.0030,0 edges short,0,4168,whole sign-off --record: SIGNOFF PASS (27 checks); drop 2.29%; SLVT 5.4%; project scripts pass
 clean_rebuild,4fb06d4,both,gds,,,,,,,clean checkout make layout: DEF and netlists byte-identical to the signed-off ones; GDS equal by strmcmp
+correlation_old_flow,7927fb2,wmv_asap7,signoff,0.0592,0,0.0030,,,,flow slack beside sign-off at the 20 worst endpoints: worst gap -1.9 ps hold at both corners
+correlation_old_flow,0c5530f,wmv_ihp,signoff,0.0444,0,0.0380,,,,flow slack beside sign-off: slow setup gap -0.198 ns (unscaled capacitance); fast hold gap -0.080 ns (Via3 without resistance)
+timing_9884ebc,9884ebc,wmv_ihp,eco,0.0612,0,0.0614,0 edges short,0,,scaled extraction and cut resistances; cloning through inverters (138 registers); sign-off --only slack setup 0.1332 hold 0.0538
+timing_943bdc7,943bdc7,wmv_asap7,eco,0.0353,0,0.0081,0 edges short,0,,ECO hold margin 8 ps; cloning through inverters (111 registers); sign-off --only slack setup 0.0430 hold 0.0072
+timing_005e890,005e890,wmv_asap7,eco,0.0412,0,0.0081,0 edges short,0,,lane clock cells kept in the lane regions (130); sign-off --only slack setup 0.0507 hold 0.0071
+timing_005e890,005e890,wmv_ihp,eco,0.1256,0,0.0589,0 edges short,0,,lane clock cells kept in the lane regions (556); sign-off --only slack setup 0.2026 hold 0.0529
+clone_margin_17,005e890,wmv_ihp,eco,0.0767,0,0.0587,0 edges short,0,,cloning margin 17% (223 registers; not committed): sign-off --only slack setup 0.1645 hold 0.0477
