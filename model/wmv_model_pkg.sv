@@ -577,7 +577,6 @@ package wmv_model_pkg;
     real access_time;
     int access_reset_count;
     logic [31:0] access_rdata;
-    logic [31:0] access_rdata_other;             // also accepted: an empty log may read its old fields or 0
     bit access_met_fault;                        // a fault reached freeze control at the access edge
     int took_old;                                // changed checks in flight at a write, by the value taken
     int took_new;
@@ -647,7 +646,7 @@ package wmv_model_pkg;
       if (access_state != other.access_state)
         return 0;
       if (access_state == ACCESS_DONE
-          && (access_rdata != other.access_rdata || access_rdata_other != other.access_rdata_other
+          && (access_rdata != other.access_rdata
               || access_reset_count != other.access_reset_count))
         return 0;
       if (edge_number - cfg_write_edge <= TAP_AGE + 2 || edge_number - other.cfg_write_edge <= TAP_AGE + 2)
@@ -733,9 +732,6 @@ package wmv_model_pkg;
         access_time = now;
         access_reset_count = reset_count;
         access_rdata = access.write ? 32'd0 : read(access.addr);
-        access_rdata_other = access_rdata;
-        if (!access.write && !log_entry.full && (access.addr == REG_LOG_KIND || access.addr == REG_LOG_WHERE))
-          access_rdata_other = 32'd0;
         access_met_fault = 0;
         if (access.write && access.addr == REG_COMMAND) begin
           clear_freeze = access.wdata[0];
@@ -815,7 +811,7 @@ package wmv_model_pkg;
 
       // first-fault log: record first, then the lowest lane
       if (rearm)
-        log_entry.full = 1'b0;
+        log_entry = '0;
       logged = log_entry.full;
       if (!logged && in.record_event && record_kind != 0) begin
         log_entry = '{full: 1'b1, kind: {2'b00, record_kind}, lane: 2'd0, tile: in.record_tile, pos: 8'd0};
@@ -1026,7 +1022,7 @@ package wmv_model_pkg;
         if (erased && !inputs.resetting && now > reset_end)
           continue;
         // a read caught by a clk reset may also return 0
-        if (!access.write && h.access_rdata != rdata && h.access_rdata_other != rdata && !(erased && rdata == 32'd0)) begin
+        if (!access.write && h.access_rdata != rdata && !(erased && rdata == 32'd0)) begin
           seen = {seen, $sformatf(" %08h", h.access_rdata)};
           continue;
         end

@@ -886,8 +886,7 @@ module wmv_tb;
         special.crc ^= 32'h8000_0000;
       send_frame_with(4, 8, 1, special);
       expect_counts(wanted != 0, 0, 4 * 8 * LANES, what);
-      // an empty log may keep its old fields
-      expect_masked(REG_LOG_KIND, wanted != 0 ? 32'h8000_033F : 32'h8000_0000, wanted != 0 ? 32'h8000_0000 | wanted : 32'd0, what);
+      expect_reg(REG_LOG_KIND, wanted != 0 ? 32'h8000_0000 | wanted : 32'd0, what);
       if (wanted != 0) begin
         expect_reg(REG_LOG_WHERE, 32'h0000_0001, what);
         clear_all();
@@ -1036,8 +1035,7 @@ module wmv_tb;
       drain();
       inject_beat.delete();
       expect_counts(0, wanted != 0 ? faults : 0, 3 * 16 * LANES, what);
-      expect_masked(REG_LOG_KIND, wanted != 0 ? 32'h8000_033F : 32'h8000_0000,
-                    wanted != 0 ? 32'h8000_0000 | (32'(lane) << 8) | wanted : 32'd0, what);
+      expect_reg(REG_LOG_KIND, wanted != 0 ? 32'h8000_0000 | (32'(lane) << 8) | wanted : 32'd0, what);
       if (wanted != 0) begin
         // tile 1, the faulty beat's row, and the column group of its four pixels
         expect_masked(REG_LOG_WHERE, 32'h00FC_FFFF, (32'(beat / 4) << 20) | (32'(4 * (beat % 4)) << 16) | 32'd1, what);
