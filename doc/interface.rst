@@ -513,20 +513,39 @@ When a write takes effect
 
 A write is performed at one ``clk`` edge W, which lies between C0, the
 ``cfg_clk`` edge that samples ``reg_req``, and Cr, the edge at which ``reg_ack``
-is asserted.
+is asserted. Every record and beat sampled after W is checked with the new
+value, so every input sampled after Cr is too. A record or beat is in flight at
+W when it was sampled at or before W and reaches freeze control after W. The
+table gives what the checks in flight and the events at freeze control see.
 
-* Every record and beat sampled after W is checked with the new value. One
-  sampled at or before W may be checked with the old or the new value of each
-  register, and the order is free. Every input sampled after Cr is therefore
-  checked with the new value.
-* FREEZE_LIMIT and the enables in CONTROL apply to every event that reaches
-  freeze control after W.
-* A freeze clear takes effect at W, and ``freeze`` falls at the next edge, unless
-  a fault that reaches freeze control at W meets the limit.
-* A log re-arm empties the log at W, unless a fault reaches freeze control at W,
-  which is then logged.
-* A SEED write loads the LFSR at W, and the load wins over a step at the same
-  edge. The beat sampled at W is the first to take r from the loaded state.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Effect
+   * - CONTROL bit 0 (SIGN), AREA_MIN, AREA_MAX
+     - A record in flight may be checked with the old or the new value, and the
+       order is free. The records checked with the old value were all sampled
+       before those checked with the new one.
+   * - TOLERANCE
+     - The same holds for beats in flight, and every lane check of one beat uses
+       the same value.
+   * - CONTROL bits 6:1 (enables), FREEZE_LIMIT
+     - The new value applies to every event that reaches freeze control after
+       W, and the old value to every event up to W.
+   * - COMMAND bit 0 (freeze clear)
+     - Takes effect at W, and ``freeze`` falls at the next edge, unless a fault
+       that reaches freeze control at W meets the limit.
+   * - COMMAND bit 1 (log re-arm)
+     - Empties the log at W, unless a fault reaches freeze control at W, which
+       is then logged.
+   * - SEED
+     - Loads the LFSR at W, and the load wins over a step at the same edge. The
+       beat sampled at W is the first to take r from the loaded state.
+
+A CONTROL write therefore changes SIGN for the records in flight in the free
+order, and the enables at W exactly.
 
 
 Resets
