@@ -750,3 +750,95 @@ so function and latency do not change and equivalence checking maps it to the
 RTL register. Clones are scan flops, and the chains are stitched after cloning.
 The stage writes a table of each cloned register with its fanout and its worst
 slack before and after, which is kept with the run records.
+
+
+Verification
+------------
+
+The testbench drives both buses and the register port, and compares ``fault``,
+``freeze``, ``reg_ack`` and every read with the reference model, a SystemVerilog
+package written from the Alfonsino-WMV interface. Where the interface leaves an
+outcome open, the model keeps one history for each choice.
+
+* The clk edge W at which an access is performed. It is the third or fourth
+  edge after C0 when the port was idle at C0. An access whose request is
+  sampled while the port is still returning to idle, or that meets a reset, may
+  take any edge from the second after the request is sampled until the
+  acknowledge.
+* The value of the register written that each record or beat in flight at W
+  takes, with the old values first, as the interface allows.
+
+A history is dropped as soon as an output or a read disagrees with it, and the
+run fails when none is left.
+
+A run is chosen with ``+test=NAME``. The design descriptions list every run
+below but saturation for sign-off, which repeats them on the synthesized and
+final netlists and under its mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Content
+   * - workload
+     - Sustained traffic with a beat in every cycle over three frames. It
+       measures the throughput and both latencies, and gives the activity for
+       power.
+   * - record_faults
+     - Every record check with its enable on and off, the range, sign and area
+       window at their edges, and a mid-frame tile 0 with a bad CRC.
+   * - pixel_faults
+     - An identity frame next to sharp source edges, address and channel faults
+       in each lane at the tolerance and one over, and the pixel enables.
+   * - boundaries
+     - A fault in the last beat of a frame beside the next frame start at limits
+       1 to 3, records at the edges of their window, missing and overwritten
+       records, frame starts at a lower tile index and frames of one tile.
+   * - review_cases
+     - Early records, a bad CRC on every tile 0, a record fault and both lanes at
+       one edge, and a freeze clear and a log re-arm aimed at a fault near W.
+   * - registers
+     - Reset values, writes and reads of every address, back-to-back accesses, a
+       freeze clear and a lowered limit in traffic, a limit of 0 and SEED writes.
+   * - resets
+     - Each reset alone and both together from random states, inputs at D1 to D3,
+       and requests raised during and held through each reset.
+   * - reset_sweep
+     - A reset of each kind started at every clk cycle of a register access.
+   * - random
+     - Random settings, traffic, faults, reads, commands and resets.
+   * - counts
+     - A frame in each bank with a record fault and two pixel faults in every one
+       of 65,540 cycles, so that every count carries into bit 16, with freeze at
+       limits of 65,536 and 131,071.
+   * - write_order
+     - Writes of SIGN, AREA_MIN, AREA_MAX and TOLERANCE while every record or
+       beat in flight changes its outcome with the value written, writes of the
+       enables, and writes of FREEZE_LIMIT (lowered and raised), freeze clear and
+       log re-arm with one fault aimed at each clk edge around W. Each part must
+       meet checks in flight, or see both outcomes of the aimed fault.
+   * - saturation
+     - One frame of 2^23 + 8 cycles, each with a record fault and two pixel
+       faults. The frame-fault count saturates and meets a limit of 2^24 - 1,
+       the pixel counts saturate, and the record count reaches bit 23. The bank
+       then still freezes on a later fault, and is cleared by the next frame
+       start of its tag.
+
+The saturation run takes about 8.4 million cycles, more than all the other runs
+together. The sign-off configuration therefore lists it as an extra bench, which
+the coverage and mutants checks run on the RTL, and which the bench check and the
+netlist simulations leave out. The record count would saturate only after twice
+as many cycles, so the run stops at its bit 23. All four counts use the same
+saturating addition.
+
+One mutant of the sign-off draw survives on IHP, where the clock gate of the
+FREEZE_LIMIT register in the register file gets an inverted clock. The register
+then takes a written value at the falling clk edge before W instead of at W.
+That register is read only through the register port, because freeze control
+keeps its own copy of the limit behind a gate of its own. A read returns the
+value from before its own W, and the next access can start no earlier than four
+``cfg_clk`` edges after the acknowledge of the write, so the change cannot be
+seen at any port. The reset value is likewise taken half a cycle early while no
+access can be performed. No test can tell this mutant apart, and it stays listed
+as a survivor for that reason.
