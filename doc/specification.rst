@@ -644,18 +644,17 @@ and M9 on ASAP7 and TopMetal1 and TopMetal2 on IHP.
 Placement
 ~~~~~~~~~
 
-The input registers form a band along the south edge, under their pins. Above it
-the fold check, record slots, sampler, freeze control, register file and register
-port sit in a centre column, next to the record and result pins. The lanes stand
-in columns on either side, lane 0 to the west, with interpolation in the south of
-each column and refilter and compare to the north. Placement is guided by the
-pins, and fences are added only where the layout picture shows the lanes mixing.
+The tap input registers form a band along the south edge, under their pins.
+Above it the fold check, record slots, sampler, freeze control, register file and
+register port sit in a centre column, next to the record and result pins. The
+lanes stand in columns on either side, lane 0 to the west. Placement is guided by
+the pins, and each lane's registers and the logic that feeds only them are held
+in the lane's column by a region.
 
 The two pictures below show the final placement of each level with every unit in
 a colour of its own. They are drawn by ``make unit-picture`` from the final
-database of wmv_asap7 (run grid_paired_4col, commit 772e78c) and of wmv_ihp (run
-eco_margin, commit e0c3831), the two databases that pass sign-off in run
-signoff_whole. The legend is part of each picture.
+database of each level at commit 005e890 (runs record "Timing correlation of the
+flow and sign-off"). The legend is part of each picture.
 
 * A register takes the unit of its instance name. Logic takes the unit of the
   registers that it feeds, or of the registers that drive it where it feeds none.
@@ -669,16 +668,19 @@ signoff_whole. The legend is part of each picture.
 
 Both levels show the same arrangement. Each lane fills its column. The tap input
 registers form the band along the south edge, and those of pixels 1 and 2 also
-climb the inner edges of the lane columns. The record intake, held slots
-included, runs from the record pins up the west side of the centre column, with
-the CRC check beside it. The fold check fills the north of the centre column,
-freeze control and the register file its middle and south, and the register
-port sits at the south next to its pins.
+climb the inner edges of the lane columns. The record input registers are not in
+the band. They sit with the record intake, at about 40% of the die's height,
+which runs from the record pins up the west side of the centre column, with the
+CRC check beside it. The fold check fills the north of the centre column, freeze
+control and the register file its middle and south, and the register port sits at
+the south next to its pins. Inside each lane the interpolation registers sit in
+the north of the column, the source pixel pipeline in the south and the refilter
+at mid-height.
 
-The clock buffers that drive the lanes stand outside the lane regions, in the
-band below them and along their inner edges, because the placer keeps every
-cell outside a lane's group out of its region. Only the seven clock gates of
-each lane are inside.
+The clock tree cells whose loads all belong to one lane are placed inside that
+lane's region (about 280 a lane on IHP and 70 on ASAP7). The upper levels of the
+tree, which feed both a lane and the centre column, stand along the inner edges
+of the regions, because a region keeps out the cells of other groups.
 
 .. figure:: images/wmv_asap7_units.png
    :width: 100%
