@@ -22,6 +22,7 @@ FLOW_SDC := $(SDC)
 NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
 -include checks/sim.mk
+-include flow/views.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
 .PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables
@@ -146,6 +147,7 @@ signoff-scripts:
 
 signoff-level: signoff-layout
 	status=0; \
+	$(MAKE) views views-check LEVEL=$(LEVEL) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
 	exit $$status
