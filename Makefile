@@ -130,8 +130,9 @@ ci:
 	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
 	exit $$status
 
-# Whole flow and sign-off of every level, outside CI: the layout to GDS, the sign-off command, the equivalence check
-# of the final netlist and the project's own scripts (placed design, scan flush, four-state reset).
+# Whole flow and sign-off of every level, outside CI: the layout to GDS, the hand-off views and their checks, the
+# sign-off command, the timing correlation, the equivalence check of the final netlist and the project's own scripts
+# (placed design, scan flush, four-state reset).
 SIGNOFF_LAYOUT_TARGET ?= layout
 SIGNOFF_SCRIPTS ?= check-place scan-flush reset-x
 FINAL_NETLIST ?= $(LEVEL_DIR)/final/wmv.v
@@ -145,10 +146,14 @@ signoff-scripts:
 	  $(MAKE) $$script LEVEL=$(LEVEL) SCAN_NETLIST=$(FINAL_NETLIST) RESET_PLACED_NETLIST=$(FINAL_NETLIST) || exit 1; \
 	done
 
+# A whole run records its figures in runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it alone.
+SIGNOFF_RECORD ?= --record
+
 signoff-level: signoff-layout
 	status=0; \
 	$(MAKE) views views-check LEVEL=$(LEVEL) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(LEVEL) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(LEVEL) || status=1; \
+	$(MAKE) timing-correlation LEVEL=$(LEVEL) || status=1; \
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 
