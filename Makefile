@@ -52,9 +52,10 @@ synth-all:
 
 # EQUIVALENCE
 # The synthesized netlist by default; the layout's netlists through EQ_NETLIST.
-# A netlist with register clones needs the netlist from before the cloning stage as its base.
+# A netlist with register clones needs the netlist from before the cloning stage as its base. The base is exported,
+# so it is set per level, or a level started from another would inherit the other level's base.
 EQ_NETLIST ?= $(SYNTH_DIR)/wmv.v
-EQ_BASE ?= $(LEVEL_DIR)/place/gp.v
+EQ_BASE = $(LEVEL_DIR)/place/gp.v
 EQ_DIR = $(LEVEL_DIR)/equivalence
 export EQ_BASE
 
