@@ -64,8 +64,12 @@ $(ROUTE_DIR)/routed.md5: $(ROUTE_DIR)/grt.odb FORCE
 $(ECO_DIR)/eco.md5: $(ROUTE_DIR)/routed.odb FORCE
 	$(call write_stamp,$(ROUTE_DIR)/routed.def $(ROUTE_INPUTS) flow/scripts/eco.tcl flow/$(LEVEL)/eco.tcl,$(LEVEL))
 
+# A level with fill settings gets metal fill in its GDS; the others keep the stamp that they had without it.
+FILL_SETTINGS := $(wildcard flow/$(LEVEL)/fill.toml)
+FILL_INPUTS := $(if $(FILL_SETTINGS),$(FILL_SETTINGS) flow/scripts/metal_fill.py)
+
 $(FINAL_DIR)/final.md5: $(ECO_DIR)/eco.odb FORCE
-	$(call write_stamp,$(ECO_DIR)/eco.def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py,$(LEVEL))
+	$(call write_stamp,$(ECO_DIR)/eco.def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py $(FILL_INPUTS),$(LEVEL))
 
 # STAGES
 define run_stage
@@ -99,10 +103,15 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.md5
 	$(call run_stage,eco)
 
 # The final stage writes the database, DEF and netlist under fixed names, then merges the cells' GDS into the DEF.
+# Metal fill is added to the merged GDS alone, in its top cell, so the database and DEF hold no fill.
 $(FINAL_DIR)/wmv.gds: $(FINAL_DIR)/final.md5
 	$(call run_stage,final)
 	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd inputs=$(FINAL_DIR)/gds_inputs.txt > $(LOG_DIR)/merge_gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/merge_gds.log; rm -f $@; exit 1; }
+ifneq ($(FILL_SETTINGS),)
+	$(KLAYOUT) -zz -r flow/scripts/metal_fill.py -rd settings=$(FILL_SETTINGS) -rd gds=$@ -rd out=$@ -rd top=wmv \
+	  > $(LOG_DIR)/metal_fill.log 2>&1 || { tail -20 $(LOG_DIR)/metal_fill.log; rm -f $@; exit 1; }
+endif
 
 floorplan: $(PLACE_DIR)/floorplan.odb
 place-gp: $(PLACE_DIR)/gp.odb
