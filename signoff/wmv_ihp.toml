@@ -45,6 +45,11 @@ top = "wmv_tb"
 files = ["model/wmv_model_pkg.sv", "tb/wmv_tb.sv"]
 plusargs = ["+test=saturation"]
 
+# DECKS
+# The kit's density rules run on the filled GDS.
+[decks]
+density = true
+
 # HAND-OFF VIEWS
 # The committed views are those that make views builds from the final layout.
 [[rebuilt]]
