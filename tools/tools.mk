@@ -20,6 +20,8 @@ prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) 2>&1 | tee $(4).log
 # LAYOUT
 # The layout flow runs its scripts in this session command, which takes OpenROAD's command line.
 PNR ?= laypnr -no_init -exit
+# The hand-off views' timing check runs its script in this session command (it adds -no_init -exit itself).
+VIEW_TIMER ?= laypnr
 
 # TOOL VERSIONS
 tool_versions = for tool in gatesyn laypnr poppy eqcheck; do printf '%s: ' $$tool; $$tool --version 2>&1 | head -1; done
