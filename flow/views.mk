@@ -4,6 +4,9 @@ VIEWS_WORK = build/views_work/$(LEVEL)
 VIEWS_COMMITTED = views/$(LEVEL)
 VIEWS_CONSTRAINTS = constraints/integration/$(LEVEL)
 VIEWS_SDC ?= constraints/wmv.sdc
+# The Liberty check times the models in the layout tool's own session (VIEW_TIMER). The SDC check runs sign-off's
+# constraints, whose helper reads the timer's clock arrivals, so it runs in OpenSTA, the timer that sign-off uses:
+# in the layout tool's session the same constraints read port slack up to 30 ps apart from sign-off's.
 STA ?= sta
 
 # Library units and the decimals of resolved times
@@ -87,7 +90,7 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # again first if the layout has changed since.
 VIEWS_LEF_CHECK = $(PYTHON) checks/views/lef_check.py --def $(VIEWS_WORK)/wmv.def --supply-layer $(VIEWS_SUPPLY_LAYER_$(LEVEL)) \
   $$(LEVEL=$(LEVEL) tclsh checks/views/kit_files.tcl lef)
-VIEWS_LIBERTY_CHECK = $(PYTHON) checks/views/liberty_check.py --sta "$(STA)" --level $(LEVEL) --netlist $(VIEWS_DIR)/wmv.v \
+VIEWS_LIBERTY_CHECK = $(PYTHON) checks/views/liberty_check.py --sta "$(VIEW_TIMER)" --level $(LEVEL) --netlist $(VIEWS_DIR)/wmv.v \
   --sdc $(VIEWS_DIR)/wmv_func.sdc --tolerance $(VIEWS_TOLERANCE_$(LEVEL))
 
 VIEWS_SDC_CHECK = $(PYTHON) checks/views/sdc_check.py --sta "$(STA)" --level $(LEVEL) --netlist $(VIEWS_DIR)/wmv.v \
