@@ -8,76 +8,15 @@ head-up display pipe and the IHP SG13G2 build into the entry HUD controller, wit
 one block beside the warp engine on each chip. Both builds come from the same RTL
 and have the same pins, pin order, registers and latencies.
 
-
-Hand-off views
---------------
-
-``make layout`` builds the GDS, netlist and DEF of one kit (``LEVEL=wmv_asap7``
-or ``LEVEL=wmv_ihp``) from a clean checkout. The SDC and the pin order are
-source files, read by synthesis and layout as they stand. The LEF abstract, the
-Liberty models and the SPEF are not built yet, because no make target writes
-them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 60 24
-
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - Routed layout of the block, merged with the kit's standard cells
-     - Built by make
-   * - Netlist
-     - Routed gate-level Verilog, with scan chains stitched and clones in place
-     - Built by make
-   * - DEF
-     - Routed layout with the pins, the power grid and fill
-     - Built by make
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
-     - Source file
-   * - Pin order
-     - The south-edge order, west to east
-     - Source file
-   * - LEF
-     - Abstract with the outline, the signal and supply pins, and obstructions
-       on every layer inside the outline
-     - Not built yet
-   * - Liberty, slow and fast
-     - Timing models of the block at both corners
-     - Not built yet
-   * - SPEF
-     - Parasitics of the routed block
-     - Not built yet
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Corner
-     - ASAP7
-     - IHP SG13G2
-   * - Slow
-     - SS, 0.63 V, 100 C
-     - slow, 1.08 V, 125 C
-   * - Fast
-     - FF, 0.77 V, 0 C
-     - fast, 1.32 V, -40 C
-
-The block fills every routing layer inside its outline, up to M9 on ASAP7 and
-TopMetal2 on IHP, so the chip routes around it.
+Figures below come from the whole sign-off run of each level in ``make signoff``
+on a clean checkout of commit 809f85b (run ``signoff_clean``), unless a line
+names another run.
 
 
-Pins
-----
+Placement beside the engine
+---------------------------
 
-The 985 functional pins sit on the south edge in the engine's port order. From
-west to east they are tap pixels 0 and 1, then ``tap_valid`` and the record bus,
-``clk`` and ``rst_n``, ``freeze`` and ``fault``, the register port, ``cfg_clk`` and
-``cfg_rst_n``, and then tap pixels 2 and 3. The exact order is in the pin-order
-file of each kit, and the Alfonsino-WMV specification, section Floorplan, gives
-its groups.
+The block is a 2:1 rectangle whose long south side faces the warp engine.
 
 .. list-table::
    :header-rows: 1
@@ -89,21 +28,49 @@ its groups.
    * - Die
      - 115.02 x 57.51 um
      - 1413.72 x 706.86 um
+   * - Placed cells (fill and taps left out)
+     - 27,846
+     - 39,331
+   * - Routing layers used inside the outline
+     - M1 to M9
+     - Metal1 to TopMetal2
+
+The block fills every routing layer inside its outline, so the chip routes
+around it. The engine's bus registers should sit right below the south edge, with
+the buses running straight north into the pins. Keep at least one routing track
+of each pin layer free in front of the pins.
+
+
+Pins
+----
+
+The 985 functional pins sit on the south edge in the engine's port order. From
+west to east they are tap pixels 0 and 1, then ``tap_valid`` and the record bus,
+``clk`` and ``rst_n``, ``freeze`` and ``fault``, the register port, ``cfg_clk`` and
+``cfg_rst_n``, and then tap pixels 2 and 3. The 17 scan pins (``scan_en``,
+``scan_in[0..7]``, ``scan_out[0..7]``) sit on the west edge near its south end.
+``make views`` writes the order as built, with each pin's centre, size and layer
+(``build/LEVEL/views/wmv_pins.csv``), and the LEF carries the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ASAP7
+     - IHP SG13G2
    * - South pin pitch
      - 0.116 um
      - 1.43 um
    * - South pin layers, alternating from the west
      - M5 and M3
      - Metal2 and Metal4
-   * - Scan pins, west edge near its south end
+   * - Scan pins
      - M4
      - Metal3
    * - Supply pins (VDD, VSS)
-     - M9
-     - TopMetal2
-
-The engine's matching ports must line up with these pins, so that the buses run
-straight north into the block.
+     - 8 + 8 straps on M9
+     - 9 + 9 straps on TopMetal2
 
 
 Clocks and resets
@@ -117,6 +84,28 @@ The chip provides two clocks.
 * ``cfg_clk`` clocks the register port, 250 MHz on ASAP7 and 50 MHz on IHP. It
   may have any phase and frequency relation to ``clk`` up to that frequency.
 * In scan shift both clocks run at 100 MHz on ASAP7 and 25 MHz on IHP.
+
+The clock trees start at the ``clk`` and ``cfg_clk`` pins. The arrival at the port
+registers is part of the port timing in the Liberty views, so the chip's tree
+needs no allowance beyond balancing the engine's registers to the block's
+``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock arrival at the reference port register
+     - ASAP7
+     - IHP SG13G2
+   * - ``clk``, slow corner, late
+     - 250.7 ps
+     - 1.794 ns
+   * - ``clk``, fast corner, early
+     - 115.5 ps
+     - 0.677 ns
+   * - ``cfg_clk``, slow corner, late
+     - 103.0 ps
+     - 0.546 ns
 
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any
 time, in any order, because each is synchronized inside the block. Both clocks
@@ -177,8 +166,16 @@ tree holds within 47 ps on ASAP7 and 300 ps on IHP.
      - 5 fF
      - 20 fF
 
-A driver weaker than the one assumed, or a heavier load, uses part of the block's
-own budget and must be checked at chip level.
+The engine must launch its bus from registers on ``clk`` and hold each word for a
+full cycle, and the safety manager must capture ``freeze`` and ``fault`` on
+``clk``. The register port is a four-phase handshake, so its 1.8 ns and 9 ns are
+bounds on the wires and the host's registers, not a synchronous budget. A driver
+weaker than the one assumed, or a heavier load, uses part of the block's own
+budget and must be checked at chip level.
+
+The crossings between ``clk`` and ``cfg_clk`` stay inside the block. Each is
+bounded to one ``clk`` period with clock latency left out, and has no hold check,
+because the two clocks have no phase relation.
 
 
 Safety outputs
@@ -199,8 +196,8 @@ Both outputs are low from the third ``clk`` edge after ``rst_n`` falls until a
 fault is found after the reset.
 
 
-Scan
-----
+Scan and test mode
+------------------
 
 Every register is a scan flop, and the block has eight chains.
 
@@ -213,32 +210,126 @@ Every register is a scan flop, and the block has eight chains.
      - Length
    * - 0 to 6
      - ``clk``
-     - about 675 flops each
+     - 689 to 694 flops
    * - 7
      - ``cfg_clk``
      - 79 flops
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` high shifts every
-chain and opens every clock gate. It must be 0 in functional operation. During
-shift both clocks run at the shift frequency, and a full load takes about 675
-cycles, the length of the longest chain (6.8 us on ASAP7, 27 us on IHP).
+chain and opens every clock gate. It must be 0 in functional operation, and the
+``func`` constraints hold it there. During shift both clocks run at the shift
+frequency, and a full load takes 694 cycles at most (6.9 us on ASAP7, 27.8 us on
+IHP).
+The chain lengths and order are written by the layout flow to
+``build/LEVEL/reports/scan_chains.txt``, and every chain of the final netlist is
+flushed in simulation by ``make scan-flush``.
 
 
 Power
 -----
 
 The supply pins are the block's top straps, vertical M9 over horizontal M8 on
-ASAP7 and horizontal TopMetal2 over vertical TopMetal1 on IHP, and the chip's
-grid connects to these straps. Signals stay on M1 to M7 and on
-Metal1 to Metal5.
+ASAP7 and horizontal TopMetal2 over vertical TopMetal1 on IHP. The chip's grid
+connects to these straps from above, at every crossing if it can. Signals stay on
+M1 to M7 and on Metal1 to Metal5.
 
-The static IR drop within the block is held to 3% of the supply per rail on
-ASAP7 and 2% on IHP. That is the block's share, and the chip's drop up to the
-block's supply pins adds to it, so the chip budget must leave room for both.
+The static IR drop inside the block, from the supply pins to the cell rails, is
+the block's share of the chip's budget. The chip's drop up to the supply pins adds
+to it, so the chip's budget must leave room for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power and drop
+     - ASAP7
+     - IHP SG13G2
+   * - Drop inside the block, worst rail, limit
+     - 3%
+     - 2%
+   * - Drop inside the block, worst rail, measured
+     - 2.29%
+     - 0.35%
+   * - Power on the workload, typical corner
+     - 14.7 mW
+     - 70.7 mW
 
 
-Status
-------
+Hand-off views
+--------------
 
-The block is not yet signed off. The README carries its sign-off status and the
-table of targets against measured results.
+``make views LEVEL=wmv_asap7`` (or ``wmv_ihp``) writes every view of a level into
+``build/LEVEL/views/`` from the final layout, and ``make views-check`` checks
+them. ``make signoff`` does both for both levels. The LEF and Liberty files are
+also committed under ``views/LEVEL/`` and the integration SDC under
+``constraints/integration/LEVEL/``, and sign-off holds them equal to the rebuilt
+ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - How it is made
+     - What it leaves out
+   * - GDS (``wmv.gds``)
+     - The final layout merged with the kit's standard cells
+     - Nothing inside the outline
+   * - Netlist (``wmv.v``)
+     - Final netlist with scan flops, clock tree and register clones
+     - Tap and fill cells, supplies
+   * - LVS netlist (``wmv_lvs.v``)
+     - The same with VDD and VSS on every cell
+     - Tap and fill cells, which hold no devices
+   * - LEF (``wmv.lef``)
+     - Abstract of the final layout: outline, every signal pin at its place and
+       layer, the supply straps, and an obstruction over the whole outline on
+       every layer used, cuts included. IHP pins carry antenna areas.
+     - ``clk`` and ``cfg_clk`` are marked as signals, not clocks
+   * - Liberty, slow and fast (``wmv_slow.lib``, ``wmv_fast.lib``)
+     - Timing model of the routed block with its extracted wires, each corner
+       written in a session of its own, clocks propagated, with no driving cell,
+       derate, uncertainty or case analysis. One model serves both modes, since
+       ``scan_en`` is left free.
+     - Power, the internal crossings; the reset pins appear as setup and hold
+       arcs, so the chip bounds them as asynchronous inputs itself
+   * - SPEF, slow and fast
+     - The router's extraction with the kit's rules and cut resistances, with the
+       IHP capacitance scaled by 1.12 (slow) and 0.88 (fast) as sign-off does
+     - Against sign-off's own extractor, the total net capacitance reads 9% higher
+       on ASAP7 and 2% higher on IHP
+   * - SDC, ``func`` and ``shift``
+     - The block constraints with every number resolved. Each port delay holds
+       the clock arrival at the reference port register, late at the slow corner
+       for ``-max`` and early at the fast corner for ``-min``.
+     - Setup at the fast corner and hold at the slow corner read the other
+       corner's arrival, up to 0.9 ns optimistic on IHP outputs
+   * - Pin order (``wmv_pins.csv``)
+     - Each signal pin's place and layer from the final DEF, south edge west to
+       east, then the west edge south to north
+     - Supply pins
+
+The checks compare the LEF with the final DEF (outline, pins, layers and
+obstructions), each Liberty's setup, hold and clock-to-output arcs at the port
+registers with the routed design's own timing at that corner (within 2 ps on
+ASAP7 and 12.5 ps on IHP, a quarter of the hold uncertainty), and the integration
+SDC's port slack with sign-off's. ``make views-selftest`` shows each check failing
+on spoilt copies.
+
+
+Known limits
+------------
+
+* The IHP GDS carries metal fill on Metal1 to TopMetal2, on the kit's fill
+  datatype, and meets the kit's density rules on its own (Metal3 at 37.0% is the
+  closest to its 35% minimum). The fill is in the GDS alone, so the SPEF and
+  Liberty views leave out its coupling. The ASAP7 GDS has no fill, because its
+  deck has no density rules; the chip's fill step covers it.
+* The integration SDC counts from the clock at the pins, so it carries the
+  block's clock arrival at one corner per bound (see Hand-off views).
+* Hold at the fast corner passes by 7.1 ps on ASAP7 and 53 ps on IHP at sign-off,
+  beyond the hold uncertainty of 8 ps and 50 ps. Flat timing at the chip may read
+  it a few picoseconds worse.
+* On IHP the port registers stay within 268 ps of the mean clock arrival, against
+  the 300 ps that the port budgets assume.
+* The README lists what else is open.

@@ -1,0 +1,63 @@
+Closure from one command
+========================
+
+Both levels were taken from the RTL to sign-off by ``make signoff`` on a clean checkout with an empty build folder.
+The command builds the two layouts side by side on four threads each, then for each level builds and checks the
+hand-off views, runs ``signoff run --record``, writes the timing correlation, and runs the project's own scripts
+(equivalence of the final netlist, placed-design check, scan flush, four-state reset).
+
+Final run
+---------
+
+Commit 809f85b, run ``signoff_clean``: ``make signoff`` exited 0 after 44 minutes.
+
+========================================  =====================  =====================
+Item                                      wmv_asap7              wmv_ihp
+========================================  =====================  =====================
+Sign-off                                  SIGNOFF PASS, 28       SIGNOFF PASS, 29
+Setup slack, slow corner                  +0.0507 ns             +0.2026 ns
+Hold slack, fast corner                   +0.0071 ns             +0.0529 ns
+Static IR drop                            2.29%                  0.35%
+Placed cells                              27,846                 39,331
+Views checks (LEF, Liberty, SDC)          19 passed              19 passed
+Final netlist equivalence                 proved, 119 copies     proved, 146 copies
+Scan flush, eight chains                  pass                   pass
+Four-state reset (RTL, synthesized,       pass                   pass
+placed)
+========================================  =====================  =====================
+
+The figures went into ``runs/signoff.csv`` and the excerpts into ``runs/signoff_wmv_asap7.txt`` and
+``runs/signoff_wmv_ihp.txt``. The IHP run includes the kit's density rules.
+
+Failures on the way, by class
+-----------------------------
+
+Function (the project's scripts). The first clean run, on commit 60387a3, passed sign-off on both levels, but the
+equivalence proof of the IHP final netlist stopped at once::
+
+    Verdict: REJECTED (exit 3): candidate-undefined-module in/base.v:26107: instance _24171_ (INVx1_ASAP7_75t_R)
+    eqcheck: build/wmv_ihp/final/wmv.v against build/wmv_asap7/place/gp.v, 146 clones, exit 3 after 0 s
+
+The base netlist of a cloned netlist was exported with a conditional assignment, so the first level's value
+reached the second level's make. Commit ffeb93b sets it per level. The IHP scripts then passed in that checkout
+(146 clones proved), and again in the final run.
+
+DRC. With the kit's density rules switched on, IHP failed the global minimum density on Metal1 to Metal5 and on
+both TopMetals (run ``density_first``). Commits 68f84ee and e167c51 add metal fill after the GDS merge, and commit
+809f85b turns the density rules on in the sign-off configuration (runs record "Metal fill on IHP").
+
+Timing. No sign-off slack failed. The flow's extraction was brought in line with sign-off's and its margins were set
+from the remaining gap (runs record "Timing correlation of the flow and sign-off"). ASAP7 hold went from +3.0 ps to
++7.1 ps and IHP setup from +0.044 ns to +0.203 ns.
+
+Layout scripts. The GDS merge's guards against a missing cell layout ended with status 0 under the viewer's batch
+mode, so make would have gone on with a broken GDS. They now raise an error (commit 95afac4); a spoilt list of
+inputs was seen to stop the merge with status 1.
+
+Not run
+-------
+
+- The DRC of ASAP7 reads 36 of the die's 72 windows in each sign-off run. One more ``--only drc`` run with another
+  seed passed; which windows the two runs shared was not recorded.
+- The views selftest was run before the final run (``make views-selftest``, 19 of 19 spoilt copies caught on each
+  level), not as part of it.

@@ -14,54 +14,56 @@ at `LANES` = 2 (specification, section "RTL freeze").
 
 ## Status
 
-Both levels are signed off. A whole `signoff run` gave SIGNOFF PASS on `wmv_ihp` (commit 0c5530f) and on
-`wmv_asap7` (commit 7927fb2), and the project's own scripts (final-netlist equivalence, placed-design and floorplan
-check, scan flush through all eight chains, four-state reset check) passed on both final layouts. A clean checkout of
-commit 4fb06d4 rebuilt both layouts with `make layout`: the DEF and netlists are byte for byte those that were
-signed off, and the GDS files compare equal cell by cell (only their time stamps differ). The sign-off excerpts are
-in `runs/signoff_wmv_asap7.txt` and `runs/signoff_wmv_ihp.txt`, the figures in `runs/signoff.csv`, and the runs that
-led there in `runs/`.
+Both levels are signed off from one command. `make signoff` on a clean checkout of commit 809f85b, with an empty
+build folder, built both layouts from the RTL, built and checked the hand-off views, ran `signoff run --record` on
+each level and then the project's own scripts. Both runs ended in SIGNOFF PASS (28 checks on `wmv_asap7`, 29 on
+`wmv_ihp`), and every script passed: the equivalence proof of the final netlist (clones included), the
+placed-design check, the scan flush through all eight chains, the four-state reset simulation, the views checks
+and the timing correlation. The whole command took 44 minutes. The excerpts are in `runs/signoff_wmv_asap7.txt` and
+`runs/signoff_wmv_ihp.txt`, the figures in `runs/signoff.csv`, and the runs that led there in `runs/` (closure:
+`runs/signoff_closure.rst`).
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
-* The hand-off views LEF, Liberty (slow and fast) and SPEF are not generated yet; `make layout` writes the GDS,
-  netlist and DEF, and the SDC and pin order are source files.
-* ASAP7 hold at the fast corner passes by 3 ps, so an ECO that touches the clock or the input band must recheck it.
-* Sign-off's ASAP7 DRC reads 36 of the die's 72 windows (its own sampling), and IHP density rules were not run.
-* The SDC sets no clock-path slew limit, so no clock-slew script of the project's own is needed; sign-off holds the
-  clock-pin slew at the typical corner.
-* The testbench exercises the free order of a configuration write against checks in flight only for the command and
-  seed registers; other writes are made with traffic drained. Counter saturation at 2^24 - 1 is not reached, and one
-  control mutant (bit 16 of a record-fault counter stuck at 0) survives on both levels for that reason. On IHP a
-  second mutant survives: the clock of the FREEZE_LIMIT register group inverted at its clock gate, which moves the
-  capture of a written limit by half a cycle, inside the write's free-order window. Both need a better test.
-* ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate (the kit's complex cells absorb logic), so the planned
-  size was corrected to the measured one at RTL freeze, as the plan's own rule for two lanes asks.
+* One mutant survives on IHP: the clock of the FREEZE_LIMIT register group inverted at its clock gate. That
+  register only feeds reads, and a read cannot start before the written value has settled, so no test at the ports
+  can tell it apart (specification, section Verification).
+* The record-fault counter is not driven to its saturation at 2^24 - 1; the frame-fault and pixel counts are,
+  by the saturation run on the RTL. Bit 16 and above of every count are checked by the counts run.
+* Sign-off's ASAP7 DRC reads 36 of the die's 72 windows in a run (its own sampling); a second run with another seed
+  also passed. ASAP7 has no density rules in its deck.
+* The IHP metal fill is in the GDS only, so neither the flow's timing nor sign-off's sees its coupling, and Metal3
+  density is 37.0% against a minimum of 35%.
+* The IHP port registers stay within 268 ps of the mean clock arrival, against a limit of 300 ps.
+* ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
+  at RTL freeze, as the plan's own rule for two lanes asks.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs named above, except where the source column says otherwise.
+Figures come from the whole sign-off runs of `make signoff` at commit 809f85b (run `signoff_clean`), except where
+the source column says otherwise.
 
 | target (ASAP7 / IHP) | ASAP7 | IHP | source |
 |---|---|---|---|
-| clk 1.06 GHz / 175 MHz, setup at SS / slow, 5% OCV, 28 / 170 ps uncertainty | +59 ps | +0.044 ns | sign-off |
-| hold at the fast corner, 8 / 50 ps uncertainty | +3 ps | +0.038 ns | sign-off |
-| shift mode 100 / 25 MHz, setup and hold | +224 ps, +3 ps | +0.640 ns, +0.038 ns | sign-off |
+| clk 1.06 GHz / 175 MHz, setup at SS / slow, 5% OCV, 28 / 170 ps uncertainty | +50.7 ps | +0.203 ns | sign-off slack |
+| hold at the fast corner, 8 / 50 ps uncertainty | +7.1 ps | +0.053 ns | sign-off slack |
+| shift mode 100 / 25 MHz, setup and hold | +237 ps, +7.1 ps | +0.775 ns, +0.053 ns | sign-off slack |
 | input delay 377 ps / 2.29 ns, output 471 ps / 2.86 ns, register port 1.8 / 9 ns | met | met | sign-off sdc and slack |
-| port registers within 47 / 300 ps of the mean clock arrival | 23 ps | 183 ps | sign-off clocks |
-| clock-pin slew at typical, 60 / 150 ps | 35.8 ps | 69.9 ps | sign-off clocks |
+| port registers within 47 / 300 ps of the mean clock arrival | 22 ps | 268 ps | sign-off clocks |
+| clock-pin slew at typical, 60 / 150 ps | 36.6 ps | 64.7 ps | sign-off clocks |
 | tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | bench on RTL and netlists |
 | record input to freeze, at most 10 cycles | 8 | 8 | bench on RTL and netlists |
 | checks per 1000 cycles, at least 1896 | 2000 | 2000 | bench workload |
-| starting utilization 58% | 58.2% (67.1% routed) | 58.1% (66.5% routed) | floorplan report, sign-off placement |
-| SLVT at most 35% of ASAP7 cells | 5.4% (1,476 of 27,385) | n/a | final netlist |
-| static IR drop 3% / 2% per rail | 2.29% | 0.39% | sign-off ir |
+| outline at most 6,620 / 1,000,000 um2 | 6,614.8 um2 | 999,302 um2 | sign-off goals |
+| starting utilization 58% | 58.2% (68.1% routed) | 58.1% (67.2% routed) | floorplan report, sign-off placement |
+| SLVT at most 35% of ASAP7 cells | 4.9% (1,183 of 24,246) | n/a | placed-design check |
+| static IR drop 3% / 2% per rail | 2.29% | 0.35% | sign-off ir |
 | TopMetal2 lines over 5 um wide at least 5 um apart over 50 um | n/a | met (18 lines) | placed-design check |
-| cells, plan 46,000 / 30,000 | 21,491 synthesized, 27,385 placed | 31,393 synthesized, 39,827 placed | sign-off size, placement |
-| DRC, LVS, antennas, router | clean | clean | sign-off |
-| power on the workload | 14.3 mW | 70.5 mW | sign-off power (typical corner) |
-| coverage, lines and branches | 99.7%, 98.2% | 99.7%, 98.2% | sign-off coverage |
-| mutants, all and control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| cells, ceiling 43,000 / 60,000 | 21,491 synthesized, 27,846 placed | 31,393 synthesized, 39,331 placed | sign-off size, placement |
+| DRC (IHP with density), LVS, antennas, router | clean | clean | sign-off |
+| power on the workload | 14.7 mW | 70.7 mW | sign-off power (typical corner) |
+| coverage, lines and branches | 99.7%, 99.1% (98.2% by the main bench) | 99.7%, 99.1% (98.2%) | sign-off coverage |
+| mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 
 ## Building and testing
 
@@ -71,7 +73,7 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutants checks for both levels, synthesis, the layout flow
 through global placement, the floorplan and scan check of the placed design, the equivalence proof of the globally
-placed netlist against the RTL, and sign-off's early checks on the placed DEF. It takes about five minutes on this
+placed netlist against the RTL, and sign-off's early checks on the placed DEF. It takes about ten minutes on this
 machine with four threads a level.
 
 | command | what it does |
@@ -79,7 +81,9 @@ machine with four threads a level.
 | `make synth LEVEL=wmv_asap7` | synthesis into `build/LEVEL/synth` |
 | `make place LEVEL=..` | floorplan, scan swap, global placement, scan stitching, register cloning, detailed placement |
 | `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage and the GDS, into `build/LEVEL/final` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run`, the equivalence proof of the final netlist and the project's own checks |
+| `make signoff` | both layouts side by side, then for each level the hand-off views and their checks, `signoff run --record`, the timing correlation, the equivalence proof of the final netlist and the project's own checks |
+| `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
+| `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's |
 | `make check-place`, `make scan-flush`, `make reset-x` | the project's checks of the placed design, the scan flush and the four-state reset simulation |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
@@ -102,6 +106,7 @@ runs the testbench.
 | `flow/` | the layout flow: stage scripts and each level's setup, floorplan, grid, clock and ECO settings, and the pin order |
 | `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset |
 | `signoff/`, `designs/` | the sign-off configuration of each level and the specification's locked limits |
+| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, as `make views` writes them |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
 | `doc/` | specification, interface, design review and integration notes |
 | `tools/` | everything that names the team's tools |
