@@ -710,6 +710,14 @@ width and pitch are set from the power of the sustained workload. At the planned
 size an M9 pitch of up to about 36 um holds the ASAP7 limit, and the IHP drop is
 far below its own (the Alfonsino-WMV design review, section Budgets that hold).
 
+IHP asks for a minimum metal density over the die (35% on Metal1 to Metal5 and
+25% on TopMetal1 and TopMetal2). The IHP GDS therefore gets metal fill after the
+cells are merged. Rectangles on the kit's fill datatype are placed in the free area
+of each layer, kept clear of every shape on that layer by at least the kit's
+spacing, and on Metal1 only over plain fill cells and outside the rows. The fill
+is in the GDS alone, so extraction and timing leave out its coupling. ASAP7 has no
+density rules and gets no fill.
+
 
 Clock tree
 ----------
