@@ -829,18 +829,16 @@ final netlists and under its mutants.
        log re-arm with one fault aimed at each clk edge around W. Each part must
        meet checks in flight, or see both outcomes of the aimed fault.
    * - saturation
-     - One frame of 2^23 + 8 cycles, each with a record fault and two pixel
+     - One frame of 2^24 + 8 cycles, each with a record fault and two pixel
        faults. The frame-fault count saturates and meets a limit of 2^24 - 1,
-       the pixel counts saturate, and the record count reaches bit 23. The bank
+       then the pixel counts and the record count saturate. The bank
        then still freezes on a later fault, and is cleared by the next frame
        start of its tag.
 
-The saturation run takes about 8.4 million cycles, more than all the other runs
+The saturation run takes about 16.8 million cycles, more than all the other runs
 together. The sign-off configuration therefore lists it as an extra bench, which
 the coverage and mutants checks run on the RTL, and which the bench check and the
-netlist simulations leave out. The record count would saturate only after twice
-as many cycles, so the run stops at its bit 23. All four counts use the same
-saturating addition.
+netlist simulations leave out.
 
 One mutant of the sign-off draw survives on IHP, where the clock gate of the
 FREEZE_LIMIT register in the register file gets an inverted clock. The register

@@ -39,7 +39,7 @@ stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread."
 
 # LONG RUNS
-# The saturation run takes 2^23 cycles, so it runs on the RTL only, for coverage and mutants.
+# The saturation run takes 2^24 cycles, so it runs on the RTL only, for coverage and mutants.
 [[extra_bench]]
 top = "wmv_tb"
 files = ["model/wmv_model_pkg.sv", "tb/wmv_tb.sv"]

@@ -1896,14 +1896,14 @@ module wmv_tb;
     endtask
 
     // SATURATION
-    // One frame of 2^23 cycles, each with a record fault and two pixel faults. The frame-fault count
-    // saturates first and meets the highest limit, then the pixel counts saturate, and the record count
-    // reaches bit 23. The saturated bank must still freeze on a later fault and clear at the next frame
-    // start of its tag.
+    // One frame of 2^24 cycles, each with a record fault and two pixel faults. The frame-fault count
+    // saturates first and meets the highest limit, then the pixel counts saturate, and last the record
+    // count. The saturated bank must still freeze on a later fault and clear at the next frame start of
+    // its tag.
     task automatic test_saturation();
       longint cycles;
       logic [31:0] value;
-      cycles = 64'd8388616;
+      cycles = 64'd16777224;
       configure(REG_FREEZE_LIMIT, 32'h00FF_FFFF);
       stream_tile(grid_vertex(0, 4), 2);
       start_stream(cycles, 1, 16'd1, 32'h0000_0001);
@@ -1918,7 +1918,7 @@ module wmv_tb;
       read_reg(REG_CUR_PIXEL_CHECKS, value);
       wait_stream();
       drain();
-      expect_counts(int'(cycles), 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
+      expect_counts(24'hFF_FFFF, 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
 
       // after a clear, one more fault freezes again
       clear_all();
@@ -1926,7 +1926,7 @@ module wmv_tb;
       wait_stream();
       drain();
       expect_masked(REG_STATUS, 32'h5, 32'h5, "fault after saturation");
-      expect_counts(int'(cycles + 5), 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
+      expect_counts(24'hFF_FFFF, 24'hFF_FFFF, 24'hFF_FFFF, "saturated");
       clear_all();
 
       // the next two frame starts move the saturated bank to PREV, then clear it
@@ -1983,7 +1983,7 @@ module wmv_tb;
     task automatic run();
       fork
         begin
-          #(real'(clk_period_ps) * real'(test_name == "saturation" ? 9000000 : 400000) / 1000.0);
+          #(real'(clk_period_ps) * real'(test_name == "saturation" ? 17500000 : 400000) / 1000.0);
           fail_now("watchdog");
           finish_bench();
         end
