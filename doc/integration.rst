@@ -9,7 +9,7 @@ one block beside the warp engine on each chip. Both builds come from the same RT
 and have the same pins, pin order, registers and latencies.
 
 Figures below come from the whole sign-off run of each level in ``make signoff``
-on a clean checkout of commit 809f85b (run ``signoff_clean``), unless a line
+on a clean checkout of commit 377b781 (run ``release_1_0``), unless a line
 names another run.
 
 

@@ -25,3 +25,11 @@ timing_943bdc7,943bdc7,wmv_asap7,eco,0.0353,0,0.0081,0 edges short,0,,ECO hold m
 timing_005e890,005e890,wmv_asap7,eco,0.0412,0,0.0081,0 edges short,0,,lane clock cells kept in the lane regions (130); sign-off --only slack setup 0.0507 hold 0.0071
 timing_005e890,005e890,wmv_ihp,eco,0.1256,0,0.0589,0 edges short,0,,lane clock cells kept in the lane regions (556); sign-off --only slack setup 0.2026 hold 0.0529
 clone_margin_17,005e890,wmv_ihp,eco,0.0767,0,0.0587,0 edges short,0,,cloning margin 17% (223 registers; not committed): sign-off --only slack setup 0.1645 hold 0.0477
+signoff_clean_first,60387a3,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,make signoff on a clean checkout: SIGNOFF PASS (27 checks; lock N/A outside the project folder); project scripts pass
+signoff_clean_first,60387a3,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (28 checks); final-netlist equivalence failed on the other level's base netlist (fixed in ffeb93b)
+density_first,60387a3,wmv_ihp,signoff,,,,,,,--only drc with the density rules: M1.j to M5.j and TM1.c TM2.c fail (densities 8 to 31%)
+density_filled,68f84ee,wmv_ihp,signoff,,,,,0,,--only drc with the density rules on the filled GDS: 862 rules pass (Metal1 to Metal5 37 to 48%; TopMetal 43 and 51%); --only lvs passes
+signoff_clean,809f85b,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,make signoff on a clean checkout (44 min): SIGNOFF PASS (28 checks); views checks and project scripts pass
+signoff_clean,809f85b,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (29 checks; density included); views checks and project scripts pass
+release_809f85b,809f85b,wmv_asap7,signoff,0.0507,0,0.0071,,0,4230,signoff run --release on the signoff_clean build: SIGNOFF PASS (29 checks)
+release_809f85b,809f85b,wmv_ihp,signoff,0.2026,0,0.0529,,0,650012,signoff run --release on the signoff_clean build: SIGNOFF PASS (30 checks; extra rules left out at a release)
