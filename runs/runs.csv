@@ -33,3 +33,5 @@ signoff_clean,809f85b,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,mak
 signoff_clean,809f85b,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (29 checks; density included); views checks and project scripts pass
 release_809f85b,809f85b,wmv_asap7,signoff,0.0507,0,0.0071,,0,4230,signoff run --release on the signoff_clean build: SIGNOFF PASS (29 checks)
 release_809f85b,809f85b,wmv_ihp,signoff,0.2026,0,0.0529,,0,650012,signoff run --release on the signoff_clean build: SIGNOFF PASS (30 checks; extra rules left out at a release)
+release_1_0,377b781,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,make signoff on a clean checkout (54 min): SIGNOFF PASS (28 checks); then signoff run --release: SIGNOFF PASS (29 checks)
+release_1_0,377b781,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (29 checks); then signoff run --release: SIGNOFF PASS (30 checks)

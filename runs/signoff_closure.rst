@@ -9,7 +9,9 @@ hand-off views, runs ``signoff run --record``, writes the timing correlation, an
 Final run
 ---------
 
-Commit 809f85b, run ``signoff_clean``: ``make signoff`` exited 0 after 44 minutes.
+Commit 377b781, run ``release_1_0``: ``make signoff`` exited 0 after 54 minutes, and left the checkout clean (the
+recorded figures equal the committed ones). The same command on commit 809f85b (run ``signoff_clean``), before the
+saturation run was lengthened, gave the same layouts and figures in 44 minutes.
 
 ========================================  =====================  =====================
 Item                                      wmv_asap7              wmv_ihp
@@ -59,5 +61,24 @@ Not run
 
 - The DRC of ASAP7 reads 36 of the die's 72 windows in each sign-off run. One more ``--only drc`` run with another
   seed passed; which windows the two runs shared was not recorded.
-- The views selftest was run before the final run (``make views-selftest``, 19 of 19 spoilt copies caught on each
-  level), not as part of it.
+- The views selftest is not part of ``make signoff``. It was run on commit 377b781 (``make views-selftest``, 19 of 19
+  spoilt copies caught on each level).
+
+Release
+-------
+
+``signoff run --release`` on both levels, in the checkout of the final run:
+
+=====================  ======================================  ======================================
+Level                  Verdict                                 Not applicable
+=====================  ======================================  ======================================
+wmv_asap7              SIGNOFF PASS, 29 checks                 frozen, macros, antenna, levels, faults
+wmv_ihp                SIGNOFF PASS, 30 checks                 frozen, macros, levels, faults
+=====================  ======================================  ======================================
+
+At a release the record check compares the figures with ``runs/signoff.csv`` (18 of 18 on each level), coverage and
+mutants bind on the main bench alone (99.7% of lines, 98.2% of branches; all mutants on ASAP7, 29 of 30 on IHP,
+whose survivor is the FREEZE_LIMIT clock gate described in the specification), and the IHP DRC leaves out the kit's
+extra rules, which the whole runs before it included. The same release runs on the build of commit 809f85b had
+passed as well.
+

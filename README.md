@@ -14,33 +14,36 @@ at `LANES` = 2 (specification, section "RTL freeze").
 
 ## Status
 
-Both levels are signed off from one command. `make signoff` on a clean checkout of commit 809f85b, with an empty
-build folder, built both layouts from the RTL, built and checked the hand-off views, ran `signoff run --record` on
-each level and then the project's own scripts. Both runs ended in SIGNOFF PASS (28 checks on `wmv_asap7`, 29 on
-`wmv_ihp`), and every script passed: the equivalence proof of the final netlist (clones included), the
-placed-design check, the scan flush through all eight chains, the four-state reset simulation, the views checks
-and the timing correlation. The whole command took 44 minutes. The excerpts are in `runs/signoff_wmv_asap7.txt` and
-`runs/signoff_wmv_ihp.txt`, the figures in `runs/signoff.csv`, and the runs that led there in `runs/` (closure:
-`runs/signoff_closure.rst`).
+Both levels are signed off from one command and released. `make signoff` on a clean checkout of commit 377b781,
+with an empty build folder, built both layouts from the RTL, built and checked the hand-off views, ran
+`signoff run --record` on each level and then the project's own scripts. Both runs ended in SIGNOFF PASS, and every
+script passed: the equivalence proof of the final netlist (register clones included), the placed-design check, the
+scan flush through all eight chains, the four-state reset simulation, the views checks and the timing correlation.
+`signoff run --release` then passed on both levels in the same checkout. The excerpts are in
+`runs/signoff_wmv_asap7.txt` and `runs/signoff_wmv_ihp.txt`, the figures in `runs/signoff.csv`, and the runs that
+led there in `runs/` (record "Closure from one command").
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
 * One mutant survives on IHP: the clock of the FREEZE_LIMIT register group inverted at its clock gate. That
   register only feeds reads, and a read cannot start before the written value has settled, so no test at the ports
   can tell it apart (specification, section Verification).
-* The record-fault counter is not driven to its saturation at 2^24 - 1; the frame-fault and pixel counts are,
-  by the saturation run on the RTL. Bit 16 and above of every count are checked by the counts run.
+* Sign-off's own RTL-to-netlist check rests about 760 of 14,800 compare points (the interpolation products) on
+  20,000 random cycles. The project's equivalence check proves the final netlists in full.
 * Sign-off's ASAP7 DRC reads 36 of the die's 72 windows in a run (its own sampling); a second run with another seed
-  also passed. ASAP7 has no density rules in its deck.
+  also passed. ASAP7 has no density rules in its deck. An IHP release of this size leaves out the kit's extra rules;
+  the whole runs before it included them and passed.
 * The IHP metal fill is in the GDS only, so neither the flow's timing nor sign-off's sees its coupling, and Metal3
   density is 37.0% against a minimum of 35%.
 * The IHP port registers stay within 268 ps of the mean clock arrival, against a limit of 300 ps.
+* The record input registers sit with the record intake, not in the band of input registers along the south edge
+  that the floorplan plan describes (specification, section Placement).
 * ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
   at RTL freeze, as the plan's own rule for two lanes asks.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `make signoff` at commit 809f85b (run `signoff_clean`), except where
+Figures come from the whole sign-off runs of `make signoff` at commit 377b781 (run `release_1_0`), except where
 the source column says otherwise.
 
 | target (ASAP7 / IHP) | ASAP7 | IHP | source |
