@@ -29,7 +29,8 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
   register only feeds reads, and a read cannot start before the written value has settled, so no test at the ports
   can tell it apart (specification, section Verification).
 * Sign-off's own RTL-to-netlist check rests about 760 of 14,800 compare points (the interpolation products) on
-  20,000 random cycles. The project's equivalence check proves the final netlists in full.
+  20,000 random cycles. The project's equivalence check proves the final netlists equal to the RTL, with `scan_en`
+  at 0.
 * Sign-off's ASAP7 DRC reads 36 of the die's 72 windows in a run (its own sampling); a second run with another seed
   also passed. ASAP7 has no density rules in its deck. An IHP release of this size leaves out the kit's extra rules;
   the whole runs before it included them and passed.
