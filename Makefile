@@ -23,6 +23,7 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
 -include checks/sim.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
 .PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables

@@ -1,0 +1,74 @@
+# RELEASE 1.1
+# The functional ECO on release 1.0's final routed database of wmv_asap7: the frame-fault counts become readable
+# (ECO patches in eco/, applied to a copy under build/eco/src). The same locked limits as the base level.
+include = "signoff/wmv_asap7.limits.toml"
+design = "designs/wmv_asap7_eco.json"
+
+[files]
+synth = "build/wmv_asap7_eco/synth/wmv.v"
+def = "build/wmv_asap7_eco/final/wmv.def"
+gds = "build/wmv_asap7_eco/final/wmv.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wmv.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wmv.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "Each reset pin is asynchronous and is sampled as data by the two-flop synchronizer of its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*", "u_register_file.ack_level*"]
+reason = "Request and acknowledge levels of the four-phase register port handshake, each through a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_*", "u_register_file.read_data*"]
+reason = "Held address, write data, write bit and read data. Each word is still while its level is up and is read only under the synchronized level: the clk side under request_sync, the cfg_clk side through the response gate that ack_sync opens."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread."
+
+# LONG RUNS
+# The saturation run takes 2^24 cycles, so it runs on the RTL only, for coverage and mutants.
+[[extra_bench]]
+top = "wmv_tb"
+files = ["build/eco/src/model/wmv_model_pkg.sv", "build/eco/src/tb/wmv_tb.sv"]
+plusargs = ["+test=saturation"]
+
+# HAND-OFF VIEWS
+# The committed views are those that make views builds from the final layout.
+[[rebuilt]]
+committed = "views/wmv_asap7_eco/wmv.lef"
+built = "build/wmv_asap7_eco/views/wmv.lef"
+
+[[rebuilt]]
+committed = "views/wmv_asap7_eco/wmv_*.lib"
+built = "build/wmv_asap7_eco/views/wmv_*.lib"
+
+[[rebuilt]]
+committed = "constraints/integration/wmv_asap7_eco/wmv_*.sdc"
+built = "build/wmv_asap7_eco/views/wmv_*.sdc"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# FROZEN
+# The ECO starts from release 1.0's final database, built by the same make from the committed files.
+[frozen]
+start = "build/wmv_asap7/final/wmv.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "A late functional change on the signed-off layout: the new logic goes into free space, no cell of release 1.0 moves, and ports, pins and the clock tree stay as they are."
