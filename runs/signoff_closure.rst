@@ -35,10 +35,10 @@ Failures on the way, by class
 -----------------------------
 
 Function (the project's scripts). The first clean run, on commit 60387a3, passed sign-off on both levels, but the
-equivalence proof of the IHP final netlist stopped at once::
-
-    Verdict: REJECTED (exit 3): candidate-undefined-module in/base.v:26107: instance _24171_ (INVx1_ASAP7_75t_R)
-    eqcheck: build/wmv_ihp/final/wmv.v against build/wmv_asap7/place/gp.v, 146 clones, exit 3 after 0 s
+equivalence proof of the IHP final netlist stopped at once. The proof of the clones was handed the ASAP7 level's
+netlist from before cloning as its base, so the checker found ASAP7 cells that the IHP libraries do not define and
+refused to start. It gave no verdict on the IHP netlist itself. The checker's own lines are kept with the other
+tool log excerpts in the tools' notes (section "Log excerpts").
 
 The base netlist of a cloned netlist was exported with a conditional assignment, so the first level's value
 reached the second level's make. Commit ffeb93b sets it per level. The IHP scripts then passed in that checkout
