@@ -34,7 +34,8 @@ help:
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs, both levels"
-	@echo "make signoff                           every level from RTL to sign-off"
+	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO included"
+	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
 
 # SYNTHESIS
 # Synthesis is redone when the content of its inputs changes, not their dates (write_stamp of the layout flow).
@@ -95,8 +96,9 @@ ci-layout-check: ci-place
 	$(MAKE) $(CI_CHECK_TARGET) LEVEL=$(LEVEL)
 
 # CI
-# Every step runs, and the last line counts them; any failed step fails the whole.
-CI_STEPS := signoff-function ci-place ci-layout-check equivalence early
+# Every step runs, and the last line counts them; any failed step fails the whole. The ECO level's lock, design and
+# bench run on the patched copy of the sources.
+CI_STEPS := signoff-function eco-signoff-function ci-place ci-layout-check equivalence early
 
 ci-level:
 	passed=0; failed=0; \
@@ -127,6 +129,7 @@ ci-run-%:
 
 ci:
 	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-src || status=1; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-run-,$(LEVELS)) || status=1; \
 	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
 	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
@@ -166,10 +169,19 @@ LAYOUT_THREADS ?= 4
 layout-run-%:
 	$(MAKE) --no-print-directory signoff-layout LEVEL=$* THREADS=$(LAYOUT_THREADS)
 
+# Release 1.1 is an ECO on each level's final database, so its layouts follow release 1.0's.
+eco-layout-run-%:
+	$(MAKE) --no-print-directory eco-layout LEVEL=$* THREADS=$(LAYOUT_THREADS)
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix layout-run-,$(LEVELS)) || status=1; \
-	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; done; \
+	$(MAKE) --no-print-directory eco-src || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix eco-layout-run-,$(LEVELS)) || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
+	  $(MAKE) eco-signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
+	done; \
 	exit $$status
 
 versions:

@@ -16,8 +16,11 @@ ECO_RTL = $(patsubst %,$(ECO_SRC)/%,$(RTL))
 # PATCHED COPY
 # Redone when the content of the committed sources or the patches changes. patch fails on any hunk that does
 # not apply, and then no copy is left behind.
+# Both levels read the one copy, so its stamp is written through a file of each make's own.
 $(ECO_SRC).md5: FORCE
-	$(call write_stamp,$(ECO_COPIED) $(ECO_PATCHES),eco)
+	@mkdir -p $(dir $@)
+	@{ md5sum $(ECO_COPIED) $(ECO_PATCHES); echo eco; } | md5sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC).md5 $(ECO_PATCHES)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -40,3 +43,119 @@ $(ECO_SYNTH_DIR)/wmv.v: $(ECO_SYNTH_DIR)/synth.md5
 	test -s $@
 
 eco-synth: $(ECO_SYNTH_DIR)/wmv.v
+
+# PATCH FOR THE LAYOUT
+# The registers whose next state changed, and the new logic that feeds them, from the released and the patched
+# netlists.
+ECO_PATCH_DIR = $(ECO_LEVEL_DIR)/patch
+ECO_LEF_asap7 = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+ECO_LIBERTY_asap7 = $(wildcard $(foreach vt,$(ASAP7_VTS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))
+ECO_LEF_ihp = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+ECO_LIBERTY_ihp = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(ECO_PATCH_DIR)/patch.tcl: $(SYNTH_DIR)/wmv.v $(ECO_SYNTH_DIR)/wmv.v flow/scripts/eco_cones.py
+	mkdir -p $(ECO_PATCH_DIR)
+	$(PYTHON) flow/scripts/eco_cones.py --kit $(KIT) --base $(SYNTH_DIR)/wmv.v --new $(ECO_SYNTH_DIR)/wmv.v \
+	  --patch $@.new --report $(ECO_PATCH_DIR)/cones.txt --lef $(ECO_LEF_$(KIT)) --liberty $(ECO_LIBERTY_$(KIT))
+	mv $@.new $@
+
+# ECO STAGE
+# On release 1.0's final database: the new logic in free space, released cells locked, only changed nets routed,
+# then repair on the extracted wires with the flow's margins, and fill.
+ECO_STAGE_DIR = $(ECO_LEVEL_DIR)/eco
+ECO_FINAL_DIR = $(ECO_LEVEL_DIR)/final
+ECO_START = $(FINAL_DIR)/wmv.odb
+ECO_ENV = PLACE_DIR=$(ECO_LEVEL_DIR)/place REPORT_DIR=$(ECO_LEVEL_DIR)/reports ECO_DIR=$(ECO_STAGE_DIR) \
+  FINAL_DIR=$(ECO_FINAL_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl
+
+$(ECO_STAGE_DIR)/eco.md5: $(ECO_PATCH_DIR)/patch.tcl $(FINAL_DIR)/wmv.gds FORCE
+	$(call write_stamp,$(ECO_PATCH_DIR)/patch.tcl $(ECO_START) $(ROUTE_INPUTS) flow/scripts/eco_functional.tcl flow/$(LEVEL)/eco.tcl,$(LEVEL))
+
+$(ECO_STAGE_DIR)/eco.odb: $(ECO_STAGE_DIR)/eco.md5
+	mkdir -p $(ECO_LEVEL_DIR)/reports $(ECO_LEVEL_DIR)/logs
+	$(ECO_ENV) $(PNR) flow/scripts/eco_functional.tcl > $(ECO_LEVEL_DIR)/logs/eco_functional.log 2>&1 \
+	  || { tail -20 $(ECO_LEVEL_DIR)/logs/eco_functional.log; exit 1; }
+
+# FINAL VIEWS AND GDS
+# As for release 1.0: database, DEF and netlists, the merged GDS, and metal fill where the level has it.
+$(ECO_FINAL_DIR)/final.md5: $(ECO_STAGE_DIR)/eco.odb FORCE
+	$(call write_stamp,$(ECO_STAGE_DIR)/eco.def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py $(FILL_INPUTS),$(LEVEL))
+
+$(ECO_FINAL_DIR)/wmv.gds: $(ECO_FINAL_DIR)/final.md5
+	$(ECO_ENV) $(PNR) flow/scripts/final.tcl > $(ECO_LEVEL_DIR)/logs/final.log 2>&1 \
+	  || { tail -20 $(ECO_LEVEL_DIR)/logs/final.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd inputs=$(ECO_FINAL_DIR)/gds_inputs.txt > $(ECO_LEVEL_DIR)/logs/merge_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LEVEL_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
+ifneq ($(FILL_SETTINGS),)
+	$(KLAYOUT) -zz -r flow/scripts/metal_fill.py -rd settings=$(FILL_SETTINGS) -rd gds=$@ -rd out=$@ -rd top=wmv \
+	  > $(ECO_LEVEL_DIR)/logs/metal_fill.log 2>&1 || { tail -20 $(ECO_LEVEL_DIR)/logs/metal_fill.log; rm -f $@; exit 1; }
+endif
+
+.PHONY: eco-patch eco-stage eco-layout
+eco-patch: $(ECO_PATCH_DIR)/patch.tcl
+eco-stage: $(ECO_STAGE_DIR)/eco.odb
+eco-layout: $(ECO_FINAL_DIR)/wmv.gds
+
+# VIEWS
+# Built and checked as release 1.0's, from the ECO's final layout, under the ECO level's name.
+ECO_VIEWS_VARIABLES = LEVEL=$(LEVEL) LEVEL_DIR=$(ECO_LEVEL_DIR) VIEWS_WORK=build/views_work/$(ECO_LEVEL) \
+  VIEWS_COMMITTED=views/$(ECO_LEVEL) VIEWS_CONSTRAINTS=constraints/integration/$(ECO_LEVEL) VIEWS_NAME=$(ECO_LEVEL) \
+  VIEWS_TARGET=eco-views
+
+.PHONY: eco-views eco-views-commit eco-views-selftest eco-equivalence eco-scripts eco-signoff-function eco-signoff-level
+
+eco-views:
+	$(MAKE) --no-print-directory views views-check $(ECO_VIEWS_VARIABLES)
+
+eco-views-selftest:
+	$(MAKE) --no-print-directory views-selftest $(ECO_VIEWS_VARIABLES)
+
+eco-views-commit:
+	$(MAKE) --no-print-directory views-commit $(ECO_VIEWS_VARIABLES)
+
+# EQUIVALENCE
+# The ECO's final netlist against the patched RTL. Its register clones are those of release 1.0, and no netlist
+# without them exists, so the base of the two-step proof is the final netlist with each clone folded into its source.
+ECO_EQ_DIR = $(ECO_LEVEL_DIR)/equivalence_final
+ECO_EQ_BASE = $(ECO_EQ_DIR)_base/wmv.v
+
+eco-equivalence: $(ECO_SYNTH_DIR)/wmv.v
+	test -s $(ECO_FINAL_DIR)/wmv.v
+	mkdir -p $(dir $(ECO_EQ_BASE))
+	$(PYTHON) checks/equivalence/declone.py $(ECO_FINAL_DIR)/wmv.v $(ECO_EQ_BASE)
+	EQ_BASE=$(ECO_EQ_BASE) $(MAKE) --no-print-directory equivalence LEVEL=$(LEVEL) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	  EQ_NETLIST=$(ECO_FINAL_DIR)/wmv.v EQ_DIR=$(ECO_EQ_DIR) EQ_BASE=$(ECO_EQ_BASE) RTL="$(ECO_RTL)"
+
+# PROJECT SCRIPTS
+# Equivalence, scan flush through the unchanged chains and the four-state reset run on the ECO's netlists. The
+# placed-design check is not run again: the ECO places no stage of its own, and sign-off's frozen check holds the
+# released placement.
+eco-scripts: eco-equivalence
+	$(MAKE) --no-print-directory scan-flush LEVEL=$(LEVEL) SCAN_NETLIST=$(ECO_FINAL_DIR)/wmv.v \
+	  SCAN_REPORT=$(REPORT_DIR)/scan_chains.txt SCAN_WORK=$(SIM_DIR)/$(ECO_LEVEL)/scan_flush
+	$(MAKE) --no-print-directory reset-x LEVEL=$(LEVEL) RTL="$(ECO_RTL)" RESET_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/wmv.v \
+	  RESET_PLACED_NETLIST=$(ECO_FINAL_DIR)/wmv.v RESET_WORK=$(SIM_DIR)/$(ECO_LEVEL)/reset_x
+
+# SIGN-OFF
+ECO_SIGNOFF_CONFIG = signoff/$(ECO_LEVEL).toml
+ECO_FUNCTION_CHECKS ?= lock,design,bench
+
+eco-signoff-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(ECO_FUNCTION_CHECKS) --out build/signoff_function/$(ECO_LEVEL)
+
+eco-signoff-level: eco-layout
+	status=0; \
+	$(MAKE) --no-print-directory eco-views LEVEL=$(LEVEL) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(ECO_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory eco-scripts LEVEL=$(LEVEL) || status=1; \
+	exit $$status
+
+# FROZEN EXCEPTIONS
+# The released cells that the sweep removes are listed in the ECO configuration's frozen table; eco-except writes
+# the list from the ECO stage's report, and eco-except-check holds the committed list to it.
+.PHONY: eco-except eco-except-check
+eco-except: $(ECO_STAGE_DIR)/eco.odb
+	$(PYTHON) eco/except.py $(ECO_LEVEL_DIR)/reports/eco_changes.txt $(ECO_SIGNOFF_CONFIG)
+
+eco-except-check: $(ECO_STAGE_DIR)/eco.odb
+	$(PYTHON) eco/except.py --check $(ECO_LEVEL_DIR)/reports/eco_changes.txt $(ECO_SIGNOFF_CONFIG)
