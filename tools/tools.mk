@@ -20,6 +20,9 @@ prove_equal = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5) 2>&1 | tee $(4).log
 # LAYOUT
 # The layout flow runs its scripts in this session command, which takes OpenROAD's command line.
 PNR ?= laypnr -no_init -exit
+# Repair on a released database (ECO), with the layout tool's own options
+ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
+
 # The hand-off views' timing check runs its script in this session command (it adds -no_init -exit itself).
 VIEW_TIMER ?= laypnr
 
