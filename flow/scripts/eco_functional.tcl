@@ -254,11 +254,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set touched [dict create]
-# The router's repair would also pad ends that meet hold and move cells for shorter wires; an ECO does neither.
+# The repair hook keeps released cells in place and pads no hold end that already meets the margin.
+source $::env(ECO_REPAIR_HOOK)
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -hold_missed_only
+eco_setup_repair $eco_setup_margin
+eco_hold_repair $eco_hold_margin
 foreach inst $held {
   $inst setDoNotTouch 0
 }
