@@ -28,7 +28,11 @@ VIEW_FILES := wmv.gds wmv.v wmv_lvs.v wmv.lef wmv_slow.lib wmv_fast.lib wmv_slow
   wmv_func.sdc wmv_shift.sdc wmv_pins.csv
 VIEWS_FINAL = $(addprefix $(FINAL_DIR)/,wmv.odb wmv.def wmv.v wmv.gds)
 VIEWS_KIT_FILES = flow/scripts/views_load.tcl flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/route.tcl
-VIEWS_SESSION = LEVEL=$(LEVEL) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+# A variant of the level (an ECO) names its views and its make target in them.
+VIEWS_NAME ?= $(LEVEL)
+VIEWS_TARGET ?= views
+VIEWS_SESSION = LEVEL=$(LEVEL) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_NAME=$(VIEWS_NAME) \
+  VIEWS_TARGET=$(VIEWS_TARGET)
 
 .PHONY: views views-check views-selftest views-commit
 

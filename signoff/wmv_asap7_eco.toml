@@ -49,7 +49,7 @@ files = ["build/eco/src/model/wmv_model_pkg.sv", "build/eco/src/tb/wmv_tb.sv"]
 plusargs = ["+test=saturation"]
 
 # HAND-OFF VIEWS
-# The committed views are those that make views builds from the final layout.
+# The committed views are those that make eco-views builds from the ECO's final layout.
 [[rebuilt]]
 committed = "views/wmv_asap7_eco/wmv.lef"
 built = "build/wmv_asap7_eco/views/wmv.lef"

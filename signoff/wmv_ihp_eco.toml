@@ -54,7 +54,7 @@ plusargs = ["+test=saturation"]
 density = true
 
 # HAND-OFF VIEWS
-# The committed views are those that make views builds from the final layout.
+# The committed views are those that make eco-views builds from the ECO's final layout.
 [[rebuilt]]
 committed = "views/wmv_ihp_eco/wmv.lef"
 built = "build/wmv_ihp_eco/views/wmv.lef"

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] views_load.tcl]
 read_spef $views_dir/wmv_$view_corner.spef
 read_sdc $::env(MODEL_SDC)
 set raw $work_dir/raw_$view_corner.lib
-write_timing_model -library_name ${level}_$view_corner -cell_name wmv $raw
+write_timing_model -library_name ${views_name}_$view_corner -cell_name wmv $raw
 
 # Each clock-to-output arc comes twice, and the copy with an sdf_cond carries the early times.
 set stream [open $raw]
