@@ -292,9 +292,11 @@ pixel faults).
 Freeze control's current tag changes at the R7 edge of a frame-start record,
 four edges after the record's own tag was set at R3, and STATUS bit 2 shows it.
 The CUR registers read the bank of the current tag, and the PREV registers read
-the other bank, which holds the frame before. The frame-fault count cannot be
-read. After a clk reset the tag is 0, both banks are 0 and the last good tile
-index is 0, so the records up to the first frame start count into bank 0.
+the other bank, which holds the frame before. From release 1.1 on the
+frame-fault counts are read in the same way, in CUR_FRAME_FAULTS and
+PREV_FRAME_FAULTS. After a clk reset the tag is 0, both banks are 0 and the last
+good tile index is 0, so the records up to the first frame start count into
+bank 0.
 
 
 Fault, freeze and the log
@@ -411,8 +413,9 @@ in the clk domain.
    * - 0x00
      - ID
      - R
-     - 0x574D5602
-     - 0x574D5600 plus ``LANES``
+     - 0x574D5612
+     - 0x574D5600 plus ``LANES`` in bits 3:0 and the revision in bits 7:4 (0 in
+       release 1.0, 1 in release 1.1)
    * - 0x01
      - CONTROL
      - RW
@@ -488,6 +491,12 @@ in the clk domain.
      - R
      - 0x00000000
      - Pixel checks of the current frame, 24 bits
+   * - 0x13
+     - CUR_FRAME_FAULTS
+     - R
+     - 0x00000000
+     - Frame faults (record plus pixel faults) of the current frame, 24 bits,
+       from release 1.1
    * - 0x14
      - PREV_RECORD_FAULTS
      - R
@@ -503,9 +512,21 @@ in the clk domain.
      - R
      - 0x00000000
      - Pixel checks of the previous frame, 24 bits
+   * - 0x17
+     - PREV_FRAME_FAULTS
+     - R
+     - 0x00000000
+     - Frame faults (record plus pixel faults) of the previous frame, 24 bits,
+       from release 1.1
 
-Every other address is unmapped. An undistorted 16x16 tile has an area of 65,536
-(0x00010000) in AREA_MIN and AREA_MAX units.
+Every other address is unmapped. Release 1.1 is a functional ECO on the layouts
+of release 1.0. It adds CUR_FRAME_FAULTS and PREV_FRAME_FAULTS and sets the
+revision in ID to 1, and changes nothing else. In release 1.0 the addresses 0x13
+and 0x17 are unmapped and read 0 like any other unused address, and ID reads
+0x574D5602.
+
+An undistorted 16x16 tile has an area of 65,536 (0x00010000) in AREA_MIN and
+AREA_MAX units.
 
 
 When a write takes effect
