@@ -21,6 +21,7 @@ FLOW_SDC := $(SDC)
 # The flow exports its netlist, so it is set here per level, or a level started from another would inherit it.
 NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
+-include flow/fill_timing.mk
 -include checks/sim.mk
 -include flow/views.mk
 -include eco/eco.mk

@@ -159,3 +159,15 @@ eco-except: $(ECO_STAGE_DIR)/eco.odb
 
 eco-except-check: $(ECO_STAGE_DIR)/eco.odb
 	$(PYTHON) eco/except.py --check $(ECO_LEVEL_DIR)/reports/eco_changes.txt $(ECO_SIGNOFF_CONFIG)
+
+# ECO PICTURE
+# The ECO's final placement over release 1.0's: kept, added and removed cells, with an inset on the changed
+# region. It reads the final layouts as they are and rebuilds neither, so a missing input fails the script.
+.PHONY: eco-picture
+eco-picture:
+	mkdir -p doc/images $(PICTURE_DIR)
+	$(KLAYOUT) -zz -r flow/scripts/eco_picture.py -rd base=$(FINAL_DIR)/gds_inputs.txt \
+	  -rd eco=$(ECO_FINAL_DIR)/gds_inputs.txt -rd changes=$(ECO_LEVEL_DIR)/reports/eco_changes.txt \
+	  -rd level=$(ECO_LEVEL) -rd image=doc/images/$(ECO_LEVEL).png > $(PICTURE_DIR)/$(ECO_LEVEL).log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/$(ECO_LEVEL).log; exit 1; }
+	cat $(PICTURE_DIR)/$(ECO_LEVEL).log
