@@ -69,7 +69,7 @@ ECO_ENV = PLACE_DIR=$(ECO_LEVEL_DIR)/place REPORT_DIR=$(ECO_LEVEL_DIR)/reports E
   FINAL_DIR=$(ECO_FINAL_DIR) ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH_DIR)/patch.tcl ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 
 $(ECO_STAGE_DIR)/eco.md5: $(ECO_PATCH_DIR)/patch.tcl $(FINAL_DIR)/wmv.gds FORCE
-	$(call write_stamp,$(ECO_PATCH_DIR)/patch.tcl $(ECO_START) $(ROUTE_INPUTS) flow/scripts/eco_functional.tcl flow/$(LEVEL)/eco.tcl $(ECO_REPAIR_HOOK),$(LEVEL))
+	$(call write_stamp,$(ECO_PATCH_DIR)/patch.tcl $(ECO_START) $(ROUTE_INPUTS) flow/scripts/eco_functional.tcl flow/$(LEVEL)/eco.tcl $(wildcard flow/$(LEVEL)/eco_functional.tcl) $(ECO_REPAIR_HOOK),$(LEVEL))
 
 $(ECO_STAGE_DIR)/eco.odb: $(ECO_STAGE_DIR)/eco.md5
 	mkdir -p $(ECO_LEVEL_DIR)/reports $(ECO_LEVEL_DIR)/logs

@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] clock_report.tcl]
 source $flow_dir/$level/clock.tcl
 source $flow_dir/$level/route.tcl
 source $flow_dir/$level/eco.tcl
+if {[file exists $flow_dir/$level/eco_functional.tcl]} {
+  source $flow_dir/$level/eco_functional.tcl
+}
 source $flow_dir/scripts/extract.tcl
 set ::clock_tree_built 1
 set eco_dir $::env(ECO_DIR)
@@ -256,14 +259,15 @@ foreach inst [$block getInsts] {
 set touched [dict create]
 # The repair hook keeps released cells in place and pads no hold end that already meets the margin.
 source $::env(ECO_REPAIR_HOOK)
+# Released cells stay locked through the repairs, whose own legalizing would otherwise shift them by a site.
 global_route -start_incremental
+set locked [lock_released]
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 eco_setup_repair $eco_setup_margin
 eco_hold_repair $eco_hold_margin
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-set locked [lock_released]
 detailed_placement
 unlock $locked
 set repaired 0
