@@ -7,11 +7,11 @@
 # clock arrival at the register nearest that mean on the final layout: a -max delay its late arrival at the
 # slow corner, and a -min delay its early arrival at the fast corner. Setup at the fast corner and hold at
 # the slow corner therefore read the other corner's arrival.
-#   clk at g_lane[0].u_lane.bottom_t3[1][8]$_DFF_P_/CLK:
-#     slow, early 1.624, late 1.795
+#   clk at g_lane[0].u_lane.src_t5[94]$_DFF_P_/CLK:
+#     slow, early 1.626, late 1.797
 #     fast, early 0.678, late 0.749
-#   cfg_clk at u_register_port.reg_ack$_SDFF_PP0_/CLK:
-#     slow, early 0.494, late 0.546
+#   cfg_clk at u_register_port.state[0]$_SDFFE_PP0P_/CLK:
+#     slow, early 0.495, late 0.547
 #     fast, early 0.207, late 0.229
 
 # CLOCKS
@@ -37,28 +37,28 @@ set_timing_derate -late -net_delay 1.05
 # ENGINE PORTS
 # Bus inputs arrive 16.0 ns after clk, and freeze and fault leave 16.0 ns for the wire and the
 # safety manager.
-set_input_delay -clock clk -max 17.795 [get_ports {rec_* tap_*}]
+set_input_delay -clock clk -max 17.797 [get_ports {rec_* tap_*}]
 set_input_delay -clock clk -min 0.678 [get_ports {rec_* tap_*}]
-set_output_delay -clock clk -max 14.205 [get_ports {freeze fault}]
+set_output_delay -clock clk -max 14.203 [get_ports {freeze fault}]
 set_output_delay -clock clk -min -0.678 [get_ports {freeze fault}]
 
 # REGISTER PORT
 # 16.0 ns each way on cfg_clk.
-set_input_delay -clock cfg_clk -max 16.546 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay -clock cfg_clk -max 16.547 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set_input_delay -clock cfg_clk -min 0.207 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_output_delay -clock cfg_clk -max 15.454 [get_ports {reg_ack reg_rdata*}]
+set_output_delay -clock cfg_clk -max 15.453 [get_ports {reg_ack reg_rdata*}]
 set_output_delay -clock cfg_clk -min -0.207 [get_ports {reg_ack reg_rdata*}]
 
 # SCAN PORTS
 # Chains 0 to 6 hold clk registers and chain 7 the cfg_clk registers, so each chain's ports are timed against
 # its own clock. scan_en goes with clk, which clocks most of its loads. 16.0 ns each way.
-set_input_delay -clock clk -max 17.795 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock clk -max 17.797 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock clk -min 0.678 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay -clock clk -max 14.205 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock clk -max 14.203 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -clock clk -min -0.678 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock cfg_clk -max 16.546 [get_ports {scan_in[7]}]
+set_input_delay -clock cfg_clk -max 16.547 [get_ports {scan_in[7]}]
 set_input_delay -clock cfg_clk -min 0.207 [get_ports {scan_in[7]}]
-set_output_delay -clock cfg_clk -max 15.454 [get_ports {scan_out[7]}]
+set_output_delay -clock cfg_clk -max 15.453 [get_ports {scan_out[7]}]
 set_output_delay -clock cfg_clk -min -0.207 [get_ports {scan_out[7]}]
 
 # CLOCK CROSSINGS
@@ -81,9 +81,9 @@ set_false_path -hold -from [all_registers -clock clk] -to [get_clocks cfg_clk]
 # rst_n and cfg_rst_n are asynchronous at the pins and feed only the two-flop synchronizer of their own
 # domain. Each is given its domain's clock, so that its path is timed, and is then bounded like the crossings.
 # The reference arrival is part of the port delay, so it counts against the bound too.
-set_input_delay -clock clk -max 1.795 [get_ports {rst_n}]
+set_input_delay -clock clk -max 1.797 [get_ports {rst_n}]
 set_input_delay -clock clk -min 0.678 [get_ports {rst_n}]
-set_input_delay -clock cfg_clk -max 0.546 [get_ports {cfg_rst_n}]
+set_input_delay -clock cfg_clk -max 0.547 [get_ports {cfg_rst_n}]
 set_input_delay -clock cfg_clk -min 0.207 [get_ports {cfg_rst_n}]
 # Reset pins into their synchronizers, bounded to one clk period.
 set_max_delay 5.714 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
