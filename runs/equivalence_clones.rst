@@ -3,14 +3,10 @@ Equivalence of cloned netlists
 
 The placement flow clones registers with wide fanout (26 on ASAP7, 5 on IHP) and names each copy after its source
 with a ``_copyN`` suffix. The equivalence check, which proved the synthesized and globally placed netlists in about
-10 s, gave no answer on the placed and final netlists of both levels:
-
-::
-
-    diagnosis: registers without partner (none found): candidate
-      g_lane[0].u_lane.filter_left_t5[0]$_DFF_P__copy23, ... and 22 more
-    diagnosis: 382 points rest on registers without partner and were not compared in full
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+10 s, gave no answer on the placed and final netlists of both levels. It found no partner for 23 register copies
+(the first was ``g_lane[0].u_lane.filter_left_t5[0]$_DFF_P__copy23``), left the 382 compare points that rest on them
+unproved and ended without a verdict, which the project counts as a failure. The checker's own lines are kept with
+the tools' log excerpts.
 
 Cause
 -----

@@ -20,10 +20,10 @@ IHP SG13G2
 ----------
 
 The first tree had clusters of eight registers (the library's fanout limit) spread over their lane column, so some
-leaf nets carried 0.13 pF behind an inverter of size 4::
-
-    [INFO CTS-0901]  Latency 1450.6 - 1837.2 ps, skew 386.6 ps, largest slew at a register 188.1 ps, wire 161592 um
-    sg13g2_inv_4 fo8: 157 pins over 0.15 ns   (leaf load 0.100 pF, slew 0.160 ns at the output)
+leaf nets carried 0.13 pF behind an inverter of size 4. Its latency ran from 1,451 to 1,837 ps (387 ps of skew), the
+largest slew at a register was 188 ps, and 157 clock pins behind fanout-8 leaves of sg13g2_inv_4 saw more than
+0.15 ns (leaf load 0.100 pF, 0.160 ns at the inverter's output). The tree builder's own summary line is kept with
+the tools' log excerpts.
 
 A tighter skew bound or slew aim did not change the tree, and a smaller cluster span alone (80 um, then 40 um) made
 it worse, because more and weaker leaves came with more wire. An inverter of size 8 at every leaf left a tail of

@@ -11,12 +11,10 @@ Forced round on ASAP7
 ---------------------
 
 To see the rerouting work before it was needed, the stage ran once on a scratch copy of the script with the round
-forced and the margins raised (setup 30 ps, hold 9 ps) on the first routed ASAP7 database:
-
-    [INFO RSZ-0032] Inserted 354 hold buffers.
-    ECO: 912 nets touched, 201 wires taken up
-    [INFO DRT-0199]   Number of violations = 560.   (first pass)
-    router violations: 0
+forced and the margins raised (setup 30 ps, hold 9 ps) on the first routed ASAP7 database. Hold repair inserted
+354 buffers, the stage took up the wires of 201 of the 912 nets that it touched, and the detailed router's first
+pass found 560 violations, which its later passes cleared (0 at the end). The tools' log excerpts keep the router's
+lines.
 
 =============================  ===========  ===========
 ASAP7, extracted               before       after
