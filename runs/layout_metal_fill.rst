@@ -16,13 +16,13 @@ into rectangles along the routing direction first, and writes them flat into the
 datatype. No cell is added, so sign-off's comparison of the GDS with the database still holds. Metal1 fill goes
 only over the plain fill cells and outside the rows, never into logic cells.
 
-=====================  ============  =============  ==========  ===========
-Layers                 Fill size     Minimum width  Fill space  Keep-out
-=====================  ============  =============  ==========  ===========
-Metal1, Metal2, Metal4 5 um          1 um           0.5 um      0.5 um
-Metal3, Metal5         5 um          1 um           0.5 um      0.45 um
-TopMetal1, TopMetal2   10 um         5 um           4 um        4 um
-=====================  ============  =============  ==========  ===========
+======================  ============  =============  ==========  ===========
+Layers                  Fill size     Minimum width  Fill space  Keep-out
+======================  ============  =============  ==========  ===========
+Metal1, Metal2, Metal4  5 um          1 um           0.5 um      0.5 um
+Metal3, Metal5          5 um          1 um           0.5 um      0.45 um
+TopMetal1, TopMetal2    10 um         5 um           4 um        4 um
+======================  ============  =============  ==========  ===========
 
 The kit's spacing rules are 0.42 um on Metal1 to Metal5 and 3 um on the TopMetals. Metal3 and Metal5 keep 0.45 um,
 which still fits a 1 um fill between wires four free tracks apart.

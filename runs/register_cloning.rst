@@ -40,21 +40,21 @@ margin of 5% stayed.
 Registers that lead the worst sign-off paths of commit 005e890 (run ``timing_005e890``). Slack in ns, placed slack
 before cloning and after the repair that follows, beside the worst sign-off path from the register.
 
-=============================================  =======  ========  ========  ========  =================================
-Register                                       Cloned   Placed    Placed    Sign-off  Why not cloned
-                                                        before    after
-=============================================  =======  ========  ========  ========  =================================
-IHP ``u_record_intake.slot_vertex[90]``        no       +0.774              +0.2026   slack above 12% of the period
-IHP ``u_record_intake.slot_vertex[32]``        no       +0.731              +0.2300   slack above 12% of the period
-IHP ``g_lane[0].u_lane.pos_t3[4]``             yes      +0.337    +0.516    +0.2360   (its third copy leads)
-IHP ``u_record_intake.slot_vertex[50]``        yes      +0.604    +0.723    +0.2419
-IHP ``u_fold_check.edge_y[2][0]``              yes      +0.617    +0.665    +0.2792
-ASAP7 ``g_lane[0].u_lane.pos_t2[1]``           no       +0.0216             +0.0507   5 leaf loads over 1.8 um
-ASAP7 ``u_fold_check.edge_x[2][2]``            no       +0.0201             +0.0528   loads span 13.4 um
-ASAP7 ``u_fold_check.edge_y[2][2]``            no       +0.0253             +0.0531   loads span 16.8 um
-ASAP7 ``g_lane[1].u_lane.filter_bottom_t6[1]`` yes      +0.019    +0.051    +0.0561
-ASAP7 ``g_lane[0].u_lane.pos_t2[2]``           yes      +0.014    +0.042    +0.0564
-=============================================  =======  ========  ========  ========  =================================
+==============================================  =======  ========  ========  ========  =================================
+Register                                        Cloned   Placed    Placed    Sign-off  Why not cloned
+                                                         before    after
+==============================================  =======  ========  ========  ========  =================================
+IHP ``u_record_intake.slot_vertex[90]``         no       +0.774              +0.2026   slack above 12% of the period
+IHP ``u_record_intake.slot_vertex[32]``         no       +0.731              +0.2300   slack above 12% of the period
+IHP ``g_lane[0].u_lane.pos_t3[4]``              yes      +0.337    +0.516    +0.2360   (its third copy leads)
+IHP ``u_record_intake.slot_vertex[50]``         yes      +0.604    +0.723    +0.2419
+IHP ``u_fold_check.edge_y[2][0]``               yes      +0.617    +0.665    +0.2792
+ASAP7 ``g_lane[0].u_lane.pos_t2[1]``            no       +0.0216             +0.0507   5 leaf loads over 1.8 um
+ASAP7 ``u_fold_check.edge_x[2][2]``             no       +0.0201             +0.0528   loads span 13.4 um
+ASAP7 ``u_fold_check.edge_y[2][2]``             no       +0.0253             +0.0531   loads span 16.8 um
+ASAP7 ``g_lane[1].u_lane.filter_bottom_t6[1]``  yes      +0.019    +0.051    +0.0561
+ASAP7 ``g_lane[0].u_lane.pos_t2[2]``            yes      +0.014    +0.042    +0.0564
+==============================================  =======  ========  ========  ========  =================================
 
 Placed slack before cloning of the registers that were not cloned was read at global placement in the stage's own
 session. The worst IHP path moved from +0.044 ns to +0.203 ns (runs record "Timing correlation of the flow and
