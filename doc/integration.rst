@@ -317,13 +317,41 @@ SDC's port slack with sign-off's. ``make views-selftest`` shows each check faili
 on spoilt copies.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the frame-fault count registers (Alfonsino-WMV interface,
+register map) as an ECO on the layouts of release 1.0. Its views are built by
+``make eco-views LEVEL=..`` from the ECO's final layout and checked as release
+1.0's, and the LEF, Liberty and integration SDC are committed under
+``views/wmv_asap7_eco``, ``views/wmv_ihp_eco`` and
+``constraints/integration/LEVEL_eco``. Compared with release 1.0's views:
+
+* Outline, pins, pin order, supply straps and obstructions are the same. The
+  ASAP7 LEF differs only in its first line. On IHP eight input pins whose nets
+  were routed again carry new antenna areas.
+* The Liberty views have the same 4,020 arcs per corner. On ASAP7 the
+  clock-to-output time of ``freeze`` is up to 33 ps later at the slow corner,
+  because STATUS reads ``freeze`` and the new read select loads the output
+  register's net. The input arcs move by at most 2 ps.
+* On IHP the ECO's repair adds hold buffers on input paths to keep room for the
+  metal fill's capacitance. At the slow corner the setup arcs of some tap inputs
+  rise by up to 1.26 ns (``tap_addr[18]``, from -0.98 to +0.28 ns) and their hold
+  arcs fall by as much, and at the fast corner both move by up to 0.40 ns. The
+  inputs stay within the specification's budgets, which sign-off checks.
+* The integration SDC's budgets move by at most 0.2 ps on ASAP7 and 3 ps on IHP,
+  with the mean clock arrival at the port registers.
+
 Known limits
 ------------
 
 * The IHP GDS carries metal fill on Metal1 to TopMetal2, on the kit's fill
   datatype, and meets the kit's density rules on its own (Metal3 at 37.0% is the
   closest to its 35% minimum). The fill is in the GDS alone, so the SPEF and
-  Liberty views leave out its coupling. The ASAP7 GDS has no fill, because its
+  Liberty views leave out its coupling. With the fill read in as a grounded net,
+  sign-off's slack on release 1.0 falls to +0.018 ns of setup and +0.023 ns of
+  hold, and on release 1.1, whose repair allows for it, to +0.086 ns and
+  +0.066 ns. The ASAP7 GDS has no fill, because its
   deck has no density rules; the chip's fill step covers it.
 * The integration SDC counts from the clock at the pins, so it carries the
   block's clock arrival at one corner per bound (see Hand-off views).

@@ -38,3 +38,7 @@ release_1_0,377b781,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make 
 fill_timing_release_1_0,377b781,wmv_ihp,signoff,0.0176,0,0.0231,,,650012,release 1.0 with its GDS fill read in as a grounded net: sign-off --only slack 0.2026 / 0.0529 without fill; make fill-timing gives the flow's cost as setup -0.220 and hold -0.037
 fill_margin_trial,377b781,wmv_ihp,eco,0.0861,0,0.0787,,0,657355,ECO margins setup 0.25 and hold 0.10 (not committed): sign-off --only slack 0.3104 / 0.0969 without fill and 0.0861 / 0.0787 with it; 1834 cells changed
 fill_timing_eco,a707c2b,wmv_ihp_eco,signoff,0.0862,0,0.0659,,,654906,ECO with the fill in its repair margins (setup 0.25 and hold 0.10): sign-off --only slack 0.3177 / 0.0956 without fill and 0.0862 / 0.0659 with it; at release 1.0's margins (040f6cd) 0.1938 / 0.0530 and 0.0113 / 0.0231
+release_1_1,1e92f7d,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,make signoff on a clean checkout with both ECOs (123 min): SIGNOFF PASS (27 checks; lock n/a outside the folder of the locked limits); figures equal release_1_0
+release_1_1,1e92f7d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,4236,make signoff on a clean checkout: ECO SIGNOFF PASS (28 checks); 251 cells added 204 removed 0 moved 0 resized 1255 nets rerouted
+release_1_1,1e92f7d,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (28 checks); figures equal release_1_0
+release_1_1,1e92f7d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,654906,make signoff on a clean checkout: ECO SIGNOFF PASS (29 checks); 910 cells added (365 patch 545 repair) 299 removed 0 moved 0 resized 2565 nets rerouted

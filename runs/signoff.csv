@@ -15,6 +15,22 @@ wmv_asap7,setup_slack_ns,0.050739
 wmv_asap7,synth_cells,21491
 wmv_asap7,timed_endpoints,24729
 wmv_asap7,wire_length_um,208548
+wmv_asap7_eco,bench_checks_per_kcycle,2000
+wmv_asap7_eco,bench_record_to_freeze_cycles,8
+wmv_asap7_eco,bench_tap_to_freeze_cycles,10
+wmv_asap7_eco,cell_area_um2,4235.62
+wmv_asap7_eco,core_area_um2,6246.8
+wmv_asap7_eco,die_area_um2,6614.8
+wmv_asap7_eco,excepted_endpoints,1232
+wmv_asap7_eco,exceptions,7
+wmv_asap7_eco,hold_slack_ns,0.007128
+wmv_asap7_eco,max_delays_ns,0.943
+wmv_asap7_eco,period_ns,0.943
+wmv_asap7_eco,power_mw,14.5154
+wmv_asap7_eco,setup_slack_ns,0.036204
+wmv_asap7_eco,synth_cells,21466
+wmv_asap7_eco,timed_endpoints,24729
+wmv_asap7_eco,wire_length_um,211359
 wmv_ihp,bench_checks_per_kcycle,2000
 wmv_ihp,bench_record_to_freeze_cycles,8
 wmv_ihp,bench_tap_to_freeze_cycles,10
@@ -31,3 +47,19 @@ wmv_ihp,setup_slack_ns,0.202587
 wmv_ihp,synth_cells,31393
 wmv_ihp,timed_endpoints,24864
 wmv_ihp,wire_length_um,2.80356e+06
+wmv_ihp_eco,bench_checks_per_kcycle,2000
+wmv_ihp_eco,bench_record_to_freeze_cycles,8
+wmv_ihp_eco,bench_tap_to_freeze_cycles,10
+wmv_ihp_eco,cell_area_um2,654906
+wmv_ihp_eco,core_area_um2,967219
+wmv_ihp_eco,die_area_um2,999302
+wmv_ihp_eco,excepted_endpoints,1232
+wmv_ihp_eco,exceptions,7
+wmv_ihp_eco,hold_slack_ns,0.09558
+wmv_ihp_eco,max_delays_ns,5.714
+wmv_ihp_eco,period_ns,5.714
+wmv_ihp_eco,power_mw,70.4989
+wmv_ihp_eco,setup_slack_ns,0.317655
+wmv_ihp_eco,synth_cells,31377
+wmv_ihp_eco,timed_endpoints,24864
+wmv_ihp_eco,wire_length_um,2.8506e+06
