@@ -325,7 +325,8 @@ register map) as an ECO on the layouts of release 1.0. Its views are built by
 ``make eco-views LEVEL=..`` from the ECO's final layout and checked as release
 1.0's, and the LEF, Liberty and integration SDC are committed under
 ``views/wmv_asap7_eco``, ``views/wmv_ihp_eco`` and
-``constraints/integration/LEVEL_eco``. Compared with release 1.0's views:
+``constraints/integration/LEVEL_eco``. Compared with release 1.0's views, as
+both were rebuilt in run ``release_1_1`` (commit 1e92f7d):
 
 * Outline, pins, pin order, supply straps and obstructions are the same. The
   ASAP7 LEF differs only in its first line. On IHP eight input pins whose nets
@@ -351,7 +352,7 @@ Known limits
   Liberty views leave out its coupling. With the fill read in as a grounded net,
   sign-off's slack on release 1.0 falls to +0.018 ns of setup and +0.023 ns of
   hold, and on release 1.1, whose repair allows for it, to +0.086 ns and
-  +0.066 ns. The ASAP7 GDS has no fill, because its
+  +0.066 ns (runs record "Metal fill in IHP timing"). The ASAP7 GDS has no fill, because its
   deck has no density rules; the chip's fill step covers it.
 * The integration SDC counts from the clock at the pins, so it carries the
   block's clock arrival at one corner per bound (see Hand-off views).

@@ -78,7 +78,9 @@ Wire length                      208,548 um       211,359 um       2,803,564 um 
 On ASAP7 the worst setup path at the slow corner is now the freeze decision, from a frame-fault count register
 (``u_freeze_control.g_bank[0].frame_count[1]``) to ``freeze_state``. Each count bit now also drives the new read
 select in the register file, and the extra wire and load take it from +50.7 to +36.2 ps, well above the 5 ps that
-the repair keeps, so nothing was repaired. On IHP the worst paths are still those of release 1.0 into the lanes. The
+the repair keeps, so nothing was repaired. In shift mode the new read select itself sets ASAP7's worst setup path,
+from the held address (``u_register_port.access_address``) to ``read_data``, which the constraints bound at one clk
+period in every mode: +111 ps, against +237 ps in release 1.0. On IHP the worst paths are still those of release 1.0 into the lanes. The
 fill margins gained the IHP ECO 0.12 ns of setup and 0.04 ns of hold over release 1.0 without fill, and with the
 fill read in as a grounded net sign-off reads +0.086 ns of setup and +0.066 ns of hold.
 
