@@ -42,3 +42,5 @@ release_1_1,1e92f7d,wmv_asap7,signoff,0.0507,0,0.0071,0 edges short,0,4230,make 
 release_1_1,1e92f7d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,4236,make signoff on a clean checkout: ECO SIGNOFF PASS (28 checks); 251 cells added 204 removed 0 moved 0 resized 1255 nets rerouted
 release_1_1,1e92f7d,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make signoff on a clean checkout: SIGNOFF PASS (28 checks); figures equal release_1_0
 release_1_1,1e92f7d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,654906,make signoff on a clean checkout: ECO SIGNOFF PASS (29 checks); 910 cells added (365 patch 545 repair) 299 removed 0 moved 0 resized 2565 nets rerouted
+release_1_1_release,1e92f7d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,4236,signoff run --release in the work tree (ECO netlists and DEFs equal to the clean run's by checksum): SIGNOFF PASS (30 checks)
+release_1_1_release,1e92f7d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,654906,signoff run --release in the work tree: SIGNOFF PASS (31 checks; extra rules left out at a release)

@@ -82,3 +82,15 @@ whose survivor is the FREEZE_LIMIT clock gate described in the specification), a
 extra rules, which the whole runs before it included. The same release runs on the build of commit 809f85b had
 passed as well.
 
+Release 1.1
+-----------
+
+Commit 1e92f7d, run ``release_1_1``: ``make signoff`` on a clean checkout with an empty build folder now also
+builds the ECO of each level on release 1.0's final database and signs off the ECO configurations. It exited 0
+after 123 minutes with SIGNOFF PASS on ``wmv_asap7`` (27 checks), ``wmv_asap7_eco`` (28), ``wmv_ihp`` (28) and
+``wmv_ihp_eco`` (29), every project script passing. Release 1.0's figures equal those of ``release_1_0``. The only
+change to the checkout was the ECO levels' new rows in ``runs/signoff.csv``, which were then committed. The
+checkout lay outside the folder that holds the locked limits, so its lock check had nothing to compare.
+``signoff run --release`` on the two ECO configurations, in the work tree at the same commit (same ECO netlists and
+DEFs by checksum), passed with 30 and 31 checks, lock and record included. The ECO's own record is "Release 1.1:
+functional ECO on the released layouts".

@@ -12,62 +12,86 @@ and `freeze`. One flat, logic-only SystemVerilog RTL with two shadow lanes is ha
 The specification, interface, design review and integration notes are in [doc/](doc/index.rst). The RTL is frozen
 at `LANES` = 2 (specification, section "RTL freeze").
 
+Release 1.1 is an ECO on release 1.0's layouts that makes the frame-fault counts readable (CUR_FRAME_FAULTS and
+PREV_FRAME_FAULTS, revision 1 in ID; Alfonsino-WMV interface, register map). The committed RTL, model and testbench
+are release 1.0's, and `make` still rebuilds it; release 1.1's change is held as patches in `eco/`, which make
+applies to a copy under `build/eco/src`, and its layout is a scripted ECO stage on each level's final database.
+
+![wmv_ihp ECO](doc/images/wmv_ihp_eco.png)
+
 ## Status
 
-Both levels are signed off from one command and released. `make signoff` on a clean checkout of commit 377b781,
-with an empty build folder, built both layouts from the RTL, built and checked the hand-off views, ran
-`signoff run --record` on each level and then the project's own scripts. Both runs ended in SIGNOFF PASS, and every
-script passed: the equivalence proof of the final netlist (register clones included), the placed-design check, the
-scan flush through all eight chains, the four-state reset simulation, the views checks and the timing correlation.
-`signoff run --release` then passed on both levels in the same checkout. The excerpts are in
-`runs/signoff_wmv_asap7.txt` and `runs/signoff_wmv_ihp.txt`, the figures in `runs/signoff.csv`, and the runs that
-led there in `runs/` (record "Closure from one command").
+Release 1.1 and release 1.0 are signed off from one command. `make signoff` on a clean checkout of commit
+1e92f7d (run `release_1_1`, 123 minutes), with an empty build folder, built release 1.0's two layouts from the RTL,
+then the ECO of each level on them, and for each of the four configurations built and checked the hand-off views, ran
+`signoff run --record` and the project's own scripts. All four runs ended in SIGNOFF PASS (`wmv_asap7`,
+`wmv_asap7_eco`, `wmv_ihp`, `wmv_ihp_eco`), and every script passed: the equivalence proofs of the final netlists
+(release 1.1's against the patched RTL), the placed-design check (release 1.0), the scan flush through all eight
+chains, the four-state reset simulation, the views checks and the timing correlation (release 1.0).
+`signoff run --release` then passed on `wmv_asap7_eco` (30 checks) and `wmv_ihp_eco` (31 checks), run in the work
+tree at the same commit, whose ECO netlists and DEFs have the same checksums as the clean run's.
+The ECO's frozen check passed on both levels: no released cell moved or changed size, and ports, pins, pin order,
+outline and clock tree are those of release 1.0. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in
+`runs/signoff.csv`, and the records in `runs/` (records "Release 1.1: functional ECO on the released layouts",
+"Metal fill in IHP timing" and "Closure from one command").
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
-* One mutant survives on IHP: the clock of the FREEZE_LIMIT register group inverted at its clock gate. That
-  register only feeds reads, and a read cannot start before the written value has settled, so no test at the ports
-  can tell it apart (specification, section Verification).
+* One mutant survives on IHP, in release 1.0 and 1.1: the clock of the FREEZE_LIMIT register group inverted at its
+  clock gate. That register only feeds reads, and a read cannot start before the written value has settled, so no
+  test at the ports can tell it apart (specification, section Verification).
 * Sign-off's own RTL-to-netlist check rests about 760 of 14,800 compare points (the interpolation products) on
   20,000 random cycles. The project's equivalence check proves the final netlists equal to the RTL, with `scan_en`
   at 0.
-* Sign-off's ASAP7 DRC reads 36 of the die's 72 windows in a run (its own sampling); a second run with another seed
-  also passed. ASAP7 has no density rules in its deck. An IHP release of this size leaves out the kit's extra rules;
-  the whole runs before it included them and passed.
-* The IHP metal fill is in the GDS only, so neither the flow's timing nor sign-off's sees its coupling, and Metal3
-  density is 37.0% against a minimum of 35%.
-* The IHP port registers stay within 268 ps of the mean clock arrival, against a limit of 300 ps.
+* Sign-off's ASAP7 DRC reads 36 of the die's 72 windows in a run (its own sampling). ASAP7 has no density rules in
+  its deck. An IHP release run of this size leaves out the kit's extra rules; the whole runs included them.
+* The IHP metal fill is in the GDS only, so the signed-off timing carries none of its capacitance, and Metal3 density
+  is 37.0% against a minimum of 35%. Read in as a grounded net, the fill takes 0.185 ns of setup and 0.030 ns of
+  hold at sign-off, more than the flow keeps back for its gap to sign-off. Release 1.0 is frozen, so its margins
+  stay, and with the fill it keeps +0.018 ns of setup and +0.023 ns of hold. Release 1.1's ECO repair takes the fill
+  into its margins and keeps +0.086 ns and +0.066 ns with it. Floating fill is not modelled, so these are bounds.
+* On ASAP7 the ECO's new read select loads the frame-fault count registers, and the freeze decision from them is
+  now the worst setup path (+36.2 ps against +50.7 ps in release 1.0).
 * The record input registers sit with the record intake, not in the band of input registers along the south edge
   that the floorplan plan describes (specification, section Placement).
 * ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
   at RTL freeze, as the plan's own rule for two lanes asks.
+* The ECO layouts get no placed-design check and no timing correlation of their own, since the ECO has no placement
+  stage; sign-off's frozen check holds the released placement.
+* The clean checkout of the final run sat outside the folder that holds the locked limits, so its lock check had
+  nothing to compare. The lock check passed in the work tree at the same commit and in the release runs.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `make signoff` at commit 377b781 (run `release_1_0`), except where
-the source column says otherwise.
+Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 1e92f7d (run
+`release_1_1`). Release 1.0's figures there equal those of its own release run (`release_1_0`, commit 377b781).
 
-| target (ASAP7 / IHP) | ASAP7 | IHP | source |
-|---|---|---|---|
-| clk 1.06 GHz / 175 MHz, setup at SS / slow, 5% OCV, 28 / 170 ps uncertainty | +50.7 ps | +0.203 ns | sign-off slack |
-| hold at the fast corner, 8 / 50 ps uncertainty | +7.1 ps | +0.053 ns | sign-off slack |
-| shift mode 100 / 25 MHz, setup and hold | +237 ps, +7.1 ps | +0.775 ns, +0.053 ns | sign-off slack |
-| input delay 377 ps / 2.29 ns, output 471 ps / 2.86 ns, register port 1.8 / 9 ns | met | met | sign-off sdc and slack |
-| port registers within 47 / 300 ps of the mean clock arrival | 22 ps | 268 ps | sign-off clocks |
-| clock-pin slew at typical, 60 / 150 ps | 36.6 ps | 64.7 ps | sign-off clocks |
-| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | bench on RTL and netlists |
-| record input to freeze, at most 10 cycles | 8 | 8 | bench on RTL and netlists |
-| checks per 1000 cycles, at least 1896 | 2000 | 2000 | bench workload |
-| outline at most 6,620 / 1,000,000 um2 | 6,614.8 um2 | 999,302 um2 | sign-off goals |
-| starting utilization 58% | 58.2% (68.1% routed) | 58.1% (67.2% routed) | floorplan report, sign-off placement |
-| SLVT at most 35% of ASAP7 cells | 4.9% (1,183 of 24,246) | n/a | placed-design check |
-| static IR drop 3% / 2% per rail | 2.29% | 0.35% | sign-off ir |
-| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um | n/a | met (18 lines) | placed-design check |
-| cells, ceiling 43,000 / 60,000 | 21,491 synthesized, 27,846 placed | 31,393 synthesized, 39,331 placed | sign-off size, placement |
-| DRC (IHP with density), LVS, antennas, router | clean | clean | sign-off |
-| power on the workload | 14.7 mW | 70.7 mW | sign-off power (typical corner) |
-| coverage, lines and branches | 99.7%, 99.1% (98.2% by the main bench) | 99.7%, 99.1% (98.2%) | sign-off coverage |
-| mutants, all and control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| target (ASAP7 / IHP) | ASAP7 1.0 | ASAP7 1.1 | IHP 1.0 | IHP 1.1 | source |
+|---|---|---|---|---|---|
+| clk 1.06 GHz / 175 MHz, setup at SS / slow, 5% OCV, 28 / 170 ps uncertainty | +50.7 ps | +36.2 ps | +0.203 ns | +0.318 ns | sign-off slack |
+| hold at the fast corner, 8 / 50 ps uncertainty | +7.1 ps | +7.1 ps | +0.053 ns | +0.096 ns | sign-off slack |
+| shift mode 100 / 25 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | sign-off slack |
+| func port registers within 47 / 300 ps of the mean clock arrival | 14 ps | 14 ps | 61 ps | 62 ps | sign-off clocks |
+| shift port registers (all) within 500 / 800 ps | 22 ps | 22 ps | 268 ps | 272 ps | sign-off clocks |
+| clock-pin slew at typical, 60 / 150 ps | 36.6 ps | 36.5 ps | 64.7 ps | 64.7 ps | sign-off clocks |
+| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | bench on RTL and netlists |
+| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | bench on RTL and netlists |
+| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | bench workload |
+| static IR drop 3% / 2% per rail | 2.29% | 2.26% | 0.35% | 0.34% | sign-off ir |
+| outline at most 6,620 / 1,000,000 um2 | 6,614.8 um2 | 6,614.8 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
+| placed cells (taps and fill aside) | 27,846 | 27,893 | 39,331 | 39,942 | placement, ECO report |
+| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | sign-off |
+| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 | 21,482 | 21,457 | 30,905 | 30,842 | sign-off size |
+| power on the workload | 14.7 mW | 14.5 mW | 70.7 mW | 70.5 mW | sign-off power (typical corner) |
+| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
+| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | 910, 299, 0, 0 | sign-off frozen |
+| ECO: nets rerouted | n/a | 1,255 | n/a | 2,565 | sign-off frozen |
+
+Release 1.1's ECO targets are goals in its sign-off configurations, set before the run: no released cell moved or
+resized, cells added at most 300 / 1,100, removed at most 251 / 365, nets rerouted at most 1,400 / 3,700. The IHP
+1.1 figures include the repair that takes the metal fill into its margins (545 buffers). The starting utilization
+(58.2% / 58.1%) and the ASAP7 SLVT count (1,183 cells) are release 1.0's, since the ECO added no SLVT cell.
 
 ## Building and testing
 
@@ -75,20 +99,24 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks for both levels, synthesis, the layout flow
-through global placement, the floorplan and scan check of the placed design, the equivalence proof of the globally
-placed netlist against the RTL, and sign-off's early checks on the placed DEF. It takes about ten minutes on this
-machine with four threads a level.
+It runs sign-off's lock, design, bench, coverage and mutants checks for both levels, the lock, design and bench
+checks of both ECO levels on the patched copy of the sources, synthesis, the layout flow through global placement,
+the floorplan and scan check of the placed design, the equivalence proof of the globally placed netlist against the
+RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit c400dda it passed 14 steps of 14 in
+14 minutes on this machine, with four threads a level.
 
 | command | what it does |
 |---|---|
 | `make synth LEVEL=wmv_asap7` | synthesis into `build/LEVEL/synth` |
 | `make place LEVEL=..` | floorplan, scan swap, global placement, scan stitching, register cloning, detailed placement |
 | `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage and the GDS, into `build/LEVEL/final` |
-| `make signoff` | both layouts side by side, then for each level the hand-off views and their checks, `signoff run --record`, the timing correlation, the equivalence proof of the final netlist and the project's own checks |
+| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0 also the timing correlation) |
 | `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
 | `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's |
 | `make check-place`, `make scan-flush`, `make reset-x` | the project's checks of the placed design, the scan flush and the four-state reset simulation |
+| `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
+| `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
+| `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
 `build/` is best a link to a folder outside the checkout.
@@ -109,8 +137,9 @@ runs the testbench.
 | `constraints/` | the block SDC, by clock and interface, for the func and shift modes of both kits |
 | `flow/` | the layout flow: stage scripts and each level's setup, floorplan, grid, clock and ECO settings, and the pin order |
 | `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset |
-| `signoff/`, `designs/` | the sign-off configuration of each level and the specification's locked limits |
-| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, as `make views` writes them |
+| `signoff/`, `designs/` | the sign-off configuration of each level and of its ECO, and the specification's locked limits |
+| `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO |
+| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
 | `doc/` | specification, interface, design review and integration notes |
 | `tools/` | everything that names the team's tools |
