@@ -80,7 +80,8 @@ On ASAP7 the worst setup path at the slow corner is now the freeze decision, fro
 select in the register file, and the extra wire and load take it from +50.7 to +36.2 ps, well above the 5 ps that
 the repair keeps, so nothing was repaired. In shift mode the new read select itself sets ASAP7's worst setup path,
 from the held address (``u_register_port.access_address``) to ``read_data``, which the constraints bound at one clk
-period in every mode: +111 ps, against +237 ps in release 1.0. On IHP the worst paths are still those of release 1.0 into the lanes. The
+period in every mode: +111 ps, against +237 ps in release 1.0. On IHP the worst paths are still those of release
+1.0 into the lanes. The
 fill margins gained the IHP ECO 0.12 ns of setup and 0.04 ns of hold over release 1.0 without fill, and with the
 fill read in as a grounded net sign-off reads +0.086 ns of setup and +0.066 ns of hold.
 

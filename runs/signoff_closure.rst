@@ -91,6 +91,6 @@ after 123 minutes with SIGNOFF PASS on ``wmv_asap7`` (27 checks), ``wmv_asap7_ec
 ``wmv_ihp_eco`` (29), every project script passing. Release 1.0's figures equal those of ``release_1_0``. The only
 change to the checkout was the ECO levels' new rows in ``runs/signoff.csv``, which were then committed. The
 checkout lay outside the folder that holds the locked limits, so its lock check had nothing to compare.
-``signoff run --release`` on the two ECO configurations, in the work tree at the same commit (same ECO netlists and
-DEFs by checksum), passed with 30 and 31 checks, lock and record included. The ECO's own record is "Release 1.1:
+``signoff run --release`` on the two ECO configurations, in the work tree with the code, configurations and views of
+that commit (same ECO netlists and DEFs by checksum), passed with 30 and 31 checks, lock and record included. The ECO's own record is "Release 1.1:
 functional ECO on the released layouts".

@@ -29,7 +29,9 @@ then the ECO of each level on them, and for each of the four configurations buil
 (release 1.1's against the patched RTL), the placed-design check (release 1.0), the scan flush through all eight
 chains, the four-state reset simulation, the views checks and the timing correlation (release 1.0).
 `signoff run --release` then passed on `wmv_asap7_eco` (30 checks) and `wmv_ihp_eco` (31 checks), run in the work
-tree at the same commit, whose ECO netlists and DEFs have the same checksums as the clean run's.
+tree, whose code, configurations and views are those of 1e92f7d (later commits change documents and records only)
+and whose ECO netlists and DEFs have the same checksums as the clean run's. Release 1.0's own `--release` runs are
+those of run `release_1_0`; its layouts and figures did not change.
 The ECO's frozen check passed on both levels: no released cell moved or changed size, and ports, pins, pin order,
 outline and clock tree are those of release 1.0. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in
 `runs/signoff.csv`, and the records in `runs/` (records "Release 1.1: functional ECO on the released layouts",
