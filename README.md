@@ -58,6 +58,10 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
   that the floorplan plan describes (specification, section Placement).
 * ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
   at RTL freeze, as the plan's own rule for two lanes asks.
+* The model's own unit test (`tb/wmv_model_test.sv`, patched for release 1.1) is run by hand only; no make target
+  or CI step runs it. The self-checking testbench, which sign-off runs, checks the model against the RTL throughout.
+* The ECO finds its changed registers by random simulation of the two synthesized netlists, not by a proof; the
+  equivalence proofs of the final netlists against the patched RTL then cover the result.
 * The ECO layouts get no placed-design check and no timing correlation of their own, since the ECO has no placement
   stage; sign-off's frozen check holds the released placement.
 * The clean checkout of the final run sat outside the folder that holds the locked limits, so its lock check had
