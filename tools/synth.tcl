@@ -18,7 +18,12 @@ if {$kit eq "asap7"} {
     read_lef $lef_dir/asap7sc7p5t_28_[dict get $cell_lef $vt]_1x_220121a.lef
   }
   # DFFHQx4 has no scan twin and scan flops are swapped in after the floorplan. The rest follows the layout flow.
-  set_dont_use {DFFHQx4* DFFL* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+  # SYNTH_DONT_USE adds a level's own bars, such as the SLVT registers and clock gates of a grade that mixes SLVT in.
+  set dont_use {DFFHQx4* DFFL* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+  if {[info exists ::env(SYNTH_DONT_USE)]} {
+    lappend dont_use {*}$::env(SYNTH_DONT_USE)
+  }
+  set_dont_use $dont_use
 } elseif {$kit eq "ihp"} {
   set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
   read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -4,8 +4,9 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 # Threshold flavours that synthesis may use on ASAP7, main flavour first.
-ASAP7_VTS ?= LVT RVT
-export ASAP7_VTS
+ASAP7_VTS = $(or $(ASAP7_VTS_$(LEVEL)),LVT RVT)
+SYNTH_DONT_USE = $(SYNTH_DONT_USE_$(LEVEL))
+export ASAP7_VTS SYNTH_DONT_USE
 
 # SYNTHESIS
 # $(call synthesize,KIT,OUT,SDC,SOURCES): netlist OUT/wmv.v, stages for the equivalence check in OUT/stages.
