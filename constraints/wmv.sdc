@@ -1,3 +1,14 @@
+# GRADE
+# The build at the kit's own clock, or a faster grade of it (ASAP7 "1200": clk at 1.2 GHz). Sign-off names the grade
+# as a variable of the mode, the flow and synthesis as an environment variable.
+if {[info exists ::WMV_GRADE]} {
+  set grade $::WMV_GRADE
+} elseif {[info exists ::env(WMV_GRADE)]} {
+  set grade $::env(WMV_GRADE)
+} else {
+  set grade ""
+}
+
 # KIT
 # The loaded library picks the numbers. ASAP7 times in ps and fF, IHP SG13G2 in ns and pF.
 if {[llength [get_lib_cells -quiet BUFx4_ASAP7_75t_R]]} {
@@ -13,6 +24,12 @@ if {[llength [get_lib_cells -quiet BUFx4_ASAP7_75t_R]]} {
   set driver_cell BUFx4_ASAP7_75t_R
   set driver_pin Y
   set port_load 5
+  # The 1.2 GHz grade shortens clk alone: the port, register and shift budgets stay in absolute time.
+  if {$grade eq "1200"} {
+    set clk_period 833
+  } elseif {$grade ne ""} {
+    error "wmv.sdc: unknown ASAP7 grade $grade"
+  }
 } elseif {[llength [get_lib_cells -quiet sg13g2_buf_4]]} {
   set clk_period 5.714
   set cfg_period 20.0
@@ -26,6 +43,9 @@ if {[llength [get_lib_cells -quiet BUFx4_ASAP7_75t_R]]} {
   set driver_cell sg13g2_buf_4
   set driver_pin X
   set port_load 0.020
+  if {$grade ne ""} {
+    error "wmv.sdc: IHP SG13G2 has no grade $grade"
+  }
 } else {
   error "wmv.sdc: neither the ASAP7 nor the IHP SG13G2 library is loaded"
 }

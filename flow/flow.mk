@@ -14,6 +14,7 @@ FINAL_DIR := $(LEVEL_DIR)/final
 REPORT_DIR := $(LEVEL_DIR)/reports
 LOG_DIR := $(LEVEL_DIR)/logs
 STRAP_LAYERS_wmv_asap7 := M8 M9 V8
+STRAP_LAYERS_wmv_asap7_1200 := M8 M9 V8
 STRAP_LAYERS_wmv_ihp := TopMetal1 TopMetal2 TopVia1 TopVia2
 NETLIST ?= $(LEVEL_DIR)/synth/wmv.v
 FLOW_SDC ?= constraints/wmv.sdc
@@ -123,6 +124,16 @@ route: $(ROUTE_DIR)/routed.odb
 eco: $(ECO_DIR)/eco.odb
 gds: $(FINAL_DIR)/wmv.gds
 layout: gds
+
+# SLACK BY UNIT
+# The worst setup slack of each unit's registers and the SLVT share, on a placed stage (gp, clone or placed).
+SLACK_STAGE ?= placed
+.PHONY: unit-slack
+unit-slack: $(PLACE_DIR)/$(SLACK_STAGE).odb
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	SLACK_STAGE=$(SLACK_STAGE) SLACK_STAGE_DIR=$(PLACE_DIR) $(PNR) flow/scripts/unit_slack.tcl \
+	  > $(LOG_DIR)/unit_slack_$(SLACK_STAGE).log 2>&1 || { tail -20 $(LOG_DIR)/unit_slack_$(SLACK_STAGE).log; exit 1; }
+	head -3 $(REPORT_DIR)/$(SLACK_STAGE)_units.rpt
 
 # PICTURE AND CHECKS
 # The picture is drawn by the viewer from the DEF; it stays small enough to be committed.

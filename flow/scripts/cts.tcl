@@ -20,6 +20,10 @@ if {$clock_cluster_diameter > 0} {
 if {$clock_sink_buffer ne ""} {
   lappend options -sink_clustering_buffer $clock_sink_buffer
 }
+# A level that names its clock buffers keeps the tree to them; the others take the builder's choice.
+if {[info exists clock_buffers] && $clock_buffers ne ""} {
+  lappend options -buf_list $clock_buffers
+}
 clock_tree_synthesis {*}$options
 
 # GATES WITHOUT A TREE

@@ -1,0 +1,56 @@
+# ASAP7 1.2 GHZ GRADE
+# A second implementation of release 1.1 on ASAP7, with clk at 0.833 ns (specification, section "ASAP7 1.2 GHz
+# grade"). The RTL is the patched copy of the sources (ECO patches in eco/, applied under build/eco/src); the SDC
+# takes the grade's clock from WMV_GRADE.
+include = "signoff/wmv_asap7_1200.limits.toml"
+design = "designs/wmv_asap7_1200.json"
+
+[files]
+synth = "build/wmv_asap7_1200/synth/wmv.v"
+def = "build/wmv_asap7_1200/final/wmv.def"
+gds = "build/wmv_asap7_1200/final/wmv.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/wmv.sdc"]
+vars = { WMV_GRADE = "1200" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wmv.sdc"]
+vars = { WMV_GRADE = "1200" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "Each reset pin is asynchronous and is sampled as data by the two-flop synchronizer of its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*", "u_register_file.ack_level*"]
+reason = "Request and acknowledge levels of the four-phase register port handshake, each through a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.access_*", "u_register_file.read_data*"]
+reason = "Held address, write data, write bit and read data. Each word is still while its level is up and is read only under the synchronized level: the clk side under request_sync, the cfg_clk side through the response gate that ack_sync opens."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched by location after global placement; the RTL ties scan_out low and leaves scan_in unread."
+
+# LONG RUNS
+# The saturation run takes 2^24 cycles, so it runs on the RTL only, for coverage and mutants.
+[[extra_bench]]
+top = "wmv_tb"
+files = ["build/eco/src/model/wmv_model_pkg.sv", "build/eco/src/tb/wmv_tb.sv"]
+plusargs = ["+test=saturation"]
+
+# POWER
+[power]
+workload = "test=workload"
