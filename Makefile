@@ -4,15 +4,29 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 # LEVELS
+# The released levels, and the grades: further implementations of a released RTL on one kit, at their own clock.
 LEVELS := wmv_asap7 wmv_ihp
+GRADES := wmv_asap7_1200
 LEVEL ?= wmv_asap7
-KIT = $(patsubst wmv_%,%,$(LEVEL))
+KIT_wmv_asap7_1200 := asap7
+KIT = $(or $(KIT_$(LEVEL)),$(patsubst wmv_%,%,$(LEVEL)))
 LEVEL_DIR = build/$(LEVEL)
 SYNTH_DIR = $(LEVEL_DIR)/synth
 
+# GRADE
+# The 1.2 GHz ASAP7 grade implements release 1.1: the patched copy of the sources that eco/eco.mk writes. The SDC
+# reads the grade from WMV_GRADE. Synthesis may use SLVT there, in combinational cells only.
+GRADE_wmv_asap7_1200 := 1200
+SOURCES_wmv_asap7_1200 := build/eco/src/
+SOURCES_STAMP_wmv_asap7_1200 := build/eco/src/applied
+ASAP7_VTS_wmv_asap7_1200 := LVT RVT SLVT
+SYNTH_DONT_USE_wmv_asap7_1200 := DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
+WMV_GRADE = $(GRADE_$(LEVEL))
+export WMV_GRADE
+
 # SOURCES
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
-RTL = $(RTL_COMMON) rtl/$(KIT)/wmv_clock_gate.sv
+RTL = $(addprefix $(SOURCES_$(LEVEL)),$(RTL_COMMON) rtl/$(KIT)/wmv_clock_gate.sv)
 SDC := constraints/wmv.sdc
 
 # TOOLS AND LAYOUT FLOW
@@ -23,25 +37,28 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include flow/flow.mk
 -include flow/fill_timing.mk
 -include checks/sim.mk
+-include checks/model_test.mk
 -include flow/views.mk
 -include eco/eco.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
-.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables
+.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables signoff-grade
 
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
 	@echo "make equivalence LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
-	@echo "make ci                                what CI runs, both levels"
+	@echo "make ci                                what CI runs: the model's unit test, both levels and the grade"
+	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's and 1.1's model"
 	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO included"
+	@echo "make signoff-grade                     the grades (wmv_asap7_1200) from RTL to sign-off"
 	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
 
 # SYNTHESIS
 # Synthesis is redone when the content of its inputs changes, not their dates (write_stamp of the layout flow).
-$(SYNTH_DIR)/synth.md5: FORCE
-	$(call write_stamp,$(RTL) $(SDC) tools/synth.tcl,$(LEVEL))
+$(SYNTH_DIR)/synth.md5: $(SOURCES_STAMP_$(LEVEL)) FORCE
+	$(call write_stamp,$(RTL) $(SDC) tools/synth.tcl,$(LEVEL) $(ASAP7_VTS) $(SYNTH_DONT_USE))
 
 $(SYNTH_DIR)/wmv.v: $(SYNTH_DIR)/synth.md5
 	mkdir -p $(SYNTH_DIR)
@@ -69,8 +86,11 @@ equivalence: $(SYNTH_DIR)/wmv.v
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 4
 
-# Mutants joined lock, design and bench once the testbench passed, and coverage at RTL freeze.
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# Mutants joined lock, design and bench once the testbench passed, and coverage at RTL freeze. The grade's RTL and
+# testbench are release 1.1's, whose coverage and mutants its whole sign-off run repeats, so CI runs the first three.
+FUNCTION_CHECKS_RELEASED := lock,design,bench,coverage,mutants
+FUNCTION_CHECKS_wmv_asap7_1200 := lock,design,bench
+FUNCTION_CHECKS ?= $(if $(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_RELEASED))
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff_function/$(LEVEL)
@@ -99,7 +119,9 @@ ci-layout-check: ci-place
 # CI
 # Every step runs, and the last line counts them; any failed step fails the whole. The ECO level's lock, design and
 # bench run on the patched copy of the sources.
-CI_STEPS := signoff-function eco-signoff-function ci-place ci-layout-check equivalence early
+CI_STEPS_RELEASED := signoff-function eco-signoff-function ci-place ci-layout-check equivalence early
+CI_STEPS_wmv_asap7_1200 := signoff-function ci-place ci-layout-check equivalence early
+CI_STEPS = $(or $(CI_STEPS_$(LEVEL)),$(CI_STEPS_RELEASED))
 
 ci-level:
 	passed=0; failed=0; \
@@ -120,7 +142,7 @@ ci-level:
 	echo "$$passed $$failed" > $(LEVEL_DIR)/ci.count; \
 	test $$failed -eq 0
 
-# The two levels run side by side, each on four threads, and each prints its output when it is done.
+# The levels and the grade run side by side, each on four threads, and each prints its output when it is done.
 CI_THREADS ?= 4
 
 ci-run-%:
@@ -131,9 +153,14 @@ ci-run-%:
 ci:
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-src || status=1; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix ci-run-,$(LEVELS)) || status=1; \
+	mkdir -p build/model_test; passed=0; failed=0; \
+	for step in model-test model-test-selftest; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
+	done; \
+	echo "$$passed $$failed" > build/model_test/ci.count; \
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix ci-run-,$(LEVELS) $(GRADES)) || status=1; \
 	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
-	cat $(foreach level,$(LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
+	cat build/model_test/ci.count $(foreach level,$(LEVELS) $(GRADES),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
 	exit $$status
 
 # Whole flow and sign-off of every level, outside CI: the layout to GDS, the hand-off views and their checks, the
@@ -155,9 +182,12 @@ signoff-scripts:
 # A whole run records its figures in runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 
+# A grade gets its hand-off views once it is closed.
+SIGNOFF_VIEWS = $(if $(filter $(LEVEL),$(GRADES)),,views views-check)
+
 signoff-level: signoff-layout
 	status=0; \
-	$(MAKE) views views-check LEVEL=$(LEVEL) || status=1; \
+	$(if $(SIGNOFF_VIEWS),$(MAKE) $(SIGNOFF_VIEWS) LEVEL=$(LEVEL) || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) timing-correlation LEVEL=$(LEVEL) || status=1; \
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
@@ -185,9 +215,20 @@ signoff:
 	done; \
 	exit $$status
 
+# The grades are built and signed off apart from the releases, one at a time, on eight threads.
+GRADE_THREADS ?= 8
+
+signoff-grade:
+	status=0; \
+	$(MAKE) --no-print-directory eco-src || status=1; \
+	for level in $(GRADES); do \
+	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(GRADE_THREADS) || status=1; \
+	done; \
+	exit $$status
+
 versions:
 	@$(tool_versions)
 
 # The committed copies of the register cloning tables, which the placement stage writes.
 clone-tables:
-	for level in $(LEVELS); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done
+	for level in $(LEVELS) $(GRADES); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done
