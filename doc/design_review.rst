@@ -138,6 +138,66 @@ Second review of the plan
      - Bench run registers
 
 
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for the ASAP7 1.2 GHz grade and the grade's limits were reviewed before
+layout work on the grade. Each finding below came with a failing case and is
+fixed in the plan. The rows continue the numbering of the review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - The grade's netlist is synthesized at 0.833 ns with SLVT and grows past
+       release 1.0's. In the 6,620 um² outline of the 1.06 GHz build each 1% of
+       growth adds 0.58 points of utilization. Growth of 5% gives 60.9%, and
+       the 23% seen for a similar ASAP7 multiply cut at 800 ps gives about 71%,
+       where legalization costs tens of picoseconds.
+     - high
+     - The grade has its own 2:1 outline at 58% starting utilization, sized
+       from its own synthesized and scan-swapped netlist, with the pins, pin
+       order, edges and layers of the 1.06 GHz build. The die area joins the
+       grade's limits as a goal after the first full pass.
+     - Run record "ASAP7 1.2 GHz grade: trial synthesis and outline" (cells,
+       area, outline), and the utilization check of the placed-design check on
+       every layout of the grade
+   * - 10
+     - The SLVT share can pass 35% when no fallback is left. The critical paths
+       need about 40% of their gate delay in SLVT to get 8% faster. Registers
+       are more than a fifth of the cells, so SLVT registers and clock buffers
+       picked by synthesis would take much of the share. The share was to be
+       known only after routing, when neither the RTL nor the outline can
+       change.
+     - medium
+     - Registers and clock cells stay out of SLVT (LVT registers and an LVT
+       tree), and SLVT goes only into combinational cells of the critical
+       cones. The share is measured with the worst slack from the first global
+       placement on. If 0.833 ns needs more than 35%, the measured figures set
+       the grade's frequency before closure.
+     - SLVT share and worst slack in the run record of the first global
+       placement ("ASAP7 1.2 GHz grade: placement") and of every later layout,
+       and the SLVT limit of the placed-design check
+   * - 11
+     - The skew window of the port registers was rounded up to 42 ps. 5% of
+       0.833 ns is 41.65 ps, so a register 41.8 ps from the mean clock arrival
+       met the plan and failed sign-off's clocks check.
+     - low
+     - The window is 41.6 ps, and the tree is built with margin under it.
+     - Sign-off's clocks check on the grade, and the port register skew in the
+       README, section Targets and results
+
+The same review recomputed the grade's cycle latencies and throughput, the stage
+budget, the port budgets, the crossing bound, the shift budgets, the reset
+lengths, input hold and the static drop, and found them to hold.
+
+
 Budgets that hold
 -----------------
 

@@ -12,8 +12,10 @@ the display to hold its last good frame.
 The block is one flat, logic-only SystemVerilog RTL (top module ``wmv``) with no
 macros, and all of its state is in flops. We harden the same RTL twice, on ASAP7
 at 1.06 GHz and on IHP SG13G2 at 175 MHz, with the same pipeline and the same
-latencies in cycles. The ports and registers, and every rule that can be seen at
-them, are given in the Alfonsino-WMV interface.
+latencies in cycles. A faster ASAP7 grade takes release 1.1 of the RTL to
+1.2 GHz with the same latencies (section ASAP7 1.2 GHz grade). The ports and
+registers, and every rule that can be seen at them, are given in the
+Alfonsino-WMV interface.
 
 
 Function
@@ -760,6 +762,166 @@ so function and latency do not change and equivalence checking maps it to the
 RTL register. Clones are scan flops, and the chains are stitched after cloning.
 The stage writes a table of each cloned register with its fanout and its worst
 slack before and after, which is kept with the run records.
+
+
+ASAP7 1.2 GHz grade
+-------------------
+
+The 1.2 GHz grade is a second ASAP7 build for SoCs whose warp engine runs at
+1.2 GHz. It is hardened from the RTL of release 1.1, the committed RTL with the
+ECO's patch applied, with ``LANES`` = 2 and revision 1 in ID. The latencies stay
+at 10 and 8 cycles. Both kits close one RTL and the latencies are fixed in
+cycles, so the grade makes no change to the RTL. It meets the shorter period
+with its own outline and its choice of cells. The 1.06 GHz and 175 MHz builds
+and their releases do not change.
+
+The grade runs the same sign-off checks as the released builds, coverage and
+mutants included, with the testbench and model of release 1.1. The project's own
+checks run on it as well, among them the equivalence of the final netlist with
+the patched RTL.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only ``clk`` is shorter. The port budgets stay in absolute time, because neither
+the engine's launch nor the wire to the safety manager gets shorter with the
+clock. That leaves 456 ps inside the block after a bus input and 362 ps before
+a result output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ASAP7 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 0.833 ns (1.2 GHz)
+   * - ``cfg_clk`` period in ``func``
+     - 4 ns (250 MHz)
+   * - Both clocks in ``shift``
+     - 10 ns (100 MHz)
+   * - Setup uncertainty
+     - 28 ps
+   * - Hold uncertainty
+     - 8 ps
+   * - OCV derate
+     - 5%
+   * - Slow corner
+     - SS, 0.63 V, 100 C
+   * - Fast corner
+     - FF, 0.77 V, 0 C
+   * - Input delay, ``rec_*`` and ``tap_*``
+     - 377 ps
+   * - Output delay, ``freeze`` and ``fault``
+     - 471 ps
+   * - Input and output delay, ``reg_*``
+     - 1.8 ns
+   * - Input and output delay, ``scan_*`` in ``func``
+     - 377 ps
+   * - Every port in ``shift``
+     - 4 ns
+   * - Port driver and load
+     - BUFx4_ASAP7_75t_R, 5 fF
+   * - Crossings and reset pins, maximum delay
+     - 0.833 ns
+   * - Port register skew from the mean
+     - 41.6 ps
+   * - Clock-pin slew at the typical corner
+     - 60 ps
+   * - SLVT share of cells
+     - at most 35%
+   * - Static IR drop per rail
+     - 3%
+
+Setup is checked at SS with the OCV derate, and hold at both corners. The
+crossings keep their bound of one ``clk`` period with clock latency left out
+(section Crossings), and the two-flop synchronizers still give the qualified
+data more than that period to settle.
+
+Stage budget
+~~~~~~~~~~~~
+
+We derive the stage budget as in section Stage depth.
+
+* The 0.833 ns period loses 28 ps to setup uncertainty, about 42 ps to OCV and
+  about 105 ps to a scan flop's clock-to-output and setup. About 660 ps remain
+  for logic and wire.
+* Release 1.0 signs off with +50.7 ps of setup at SS (run record Closure from
+  one command), so its stages use about 710 ps of their 760 ps.
+* The critical cones must therefore get about 8% faster. These are the
+  cross-product multiplies, the interpolation blends and the refilter blends.
+
+At SS an SLVT gate is about a fifth faster than an LVT gate, so a path gains 8%
+when about 40% of its gate delay is in SLVT. Every path with less than about
+105 ps of slack at 1.06 GHz misses at 0.833 ns, and the worst of them need that
+much. The 1.06 GHz build may split a stage that misses (section Stage depth),
+but the grade cannot, because it shares the RTL and the latencies with the
+released builds.
+
+SLVT
+~~~~
+
+SLVT may make up at most 35% of the grade's cells. The grade uses LVT registers
+and builds its clock tree from LVT buffers, and no register, clock gate or clock
+buffer is SLVT. SLVT goes only into combinational cells of the critical cones,
+where synthesis or repair picks it. After routing, a Vt recovery pass returns
+SLVT cells with slack to spare to LVT or RVT.
+
+This rule is stricter than the 1.06 GHz build's. There synthesis chose RVT for
+4,661 of the 4,786 registers and the clock tree was built from RVT buffers, and
+repair then moved 179 scan flops and 37 of the 40 clock gates into SLVT. With
+4,786 registers among 21,491 synthesized cells, registers open to SLVT could use
+up much of the share before any logic cell.
+
+The share is measured from the first global placement on and recorded beside the
+worst slack of each layout, because after routing neither the RTL nor the
+outline can change. If 0.833 ns needs more than 35%, the measured figures set
+the grade's frequency before closure starts. The figures are in the run records
+"ASAP7 1.2 GHz grade: placement" and "ASAP7 1.2 GHz grade: first full pass", and
+the placed-design check holds the share to 35% on every layout.
+
+Outline
+~~~~~~~
+
+The grade has an outline of its own, sized as in section Floorplan. It is a 2:1
+rectangle with its long side south, set for a starting utilization of 58% from
+the grade's own synthesized and scan-swapped netlist. Synthesis at the shorter
+period with SLVT is expected to give a netlist a fifth or more larger, which
+would start near 70% in the 1.06 GHz outline and lose timing in legalization.
+
+* The pins, their order, the south and west edges and the pin layers are those
+  of the 1.06 GHz build, taken from the same pin-order file. The pin pitch is
+  worked out again for the longer south edge.
+* The units are placed as in release 1.0 (section Placement).
+* Signals route on M1 to M7, and power uses M8 and M9.
+
+The synthesized area, the outline and the starting utilization are recorded in
+the run record "ASAP7 1.2 GHz grade: trial synthesis and outline". The die area
+joins the grade's limits as a goal after the first full pass.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in section Clock tree, from LVT buffers. The port registers
+on the south band and the ``freeze`` and ``fault`` registers stay within 41.6 ps
+of their mean clock arrival. That is 5% of the period, rounded down, and the
+tree is built with margin under it. The clock-pin slew is at most 60 ps at the
+typical corner.
+
+SLVT gates shorten the paths at the fast corner as well, so repair adds more
+hold buffers than in the 1.06 GHz build. The flow keeps the hold margin of the
+1.06 GHz build.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, and SLVT adds leakage. From 14.7 mW on the
+workload at 1.06 GHz we expect about 17 to 19 mW. The static drop scales with
+the power, from 2.29% to about 2.7% at 17 mW and about 3.0% at 19 mW, against
+the limit of 3% per rail. If the first routed run gives more than about 2.8%,
+the M9 strap pitch is tightened in the grade's own grid settings. The measured
+power and drop are recorded in the run record "ASAP7 1.2 GHz grade: first full
+pass".
 
 
 Verification
