@@ -167,7 +167,7 @@ ci:
 # sign-off command, the timing correlation, the equivalence check of the final netlist and the project's own scripts
 # (placed design, scan flush, four-state reset).
 SIGNOFF_LAYOUT_TARGET ?= layout
-SIGNOFF_SCRIPTS ?= check-place scan-flush reset-x
+SIGNOFF_SCRIPTS ?= check-place check-final scan-flush reset-x
 FINAL_NETLIST ?= $(LEVEL_DIR)/final/wmv.v
 
 signoff-layout: $(SYNTH_DIR)/wmv.v

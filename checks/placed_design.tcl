@@ -1,24 +1,38 @@
 set level $::env(LEVEL)
 set stage $::env(CHECK_STAGE)
 set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/$level/setup.tcl
+
+# LEVELS
+# Each level's flow settings and kit. An ECO level keeps the settings of the level whose final layout it changes.
+set levels {
+  wmv_asap7 {settings wmv_asap7 kit asap7}
+  wmv_asap7_1200 {settings wmv_asap7_1200 kit asap7}
+  wmv_ihp {settings wmv_ihp kit ihp}
+  wmv_asap7_eco {settings wmv_asap7 kit asap7}
+  wmv_ihp_eco {settings wmv_ihp kit ihp}
+}
+if {![dict exists $levels $level]} {
+  puts "FAIL level: $level is not one of [dict keys $levels]"
+  exit 1
+}
+source $root/flow/[dict get $levels $level settings]/setup.tcl
 
 # TARGETS
-# Per level: south pin layers west to east, west pin layer, signal and supply layers, rail layers.
+# Per kit: south pin layers west to east, west pin layer, signal and supply layers, rail layers.
 set targets {
-  wmv_asap7 {
+  asap7 {
     south_layers {M5 M3} west_layers {M4}
     signal_layers {M1 M2 M3 M4 M5 M6 M7} supply_layers {M8 M9} rail_layers {M1 M2} supply_pin_layers {M9}
     slvt_pattern *_ASAP7_75t_SL slvt_share 0.35 wide_spacing {}
   }
-  wmv_ihp {
+  ihp {
     south_layers {Metal2 Metal4} west_layers {Metal3}
     signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5} supply_layers {TopMetal1 TopMetal2} rail_layers {Metal1}
     supply_pin_layers {TopMetal1 TopMetal2} slvt_pattern {} slvt_share 0
     wide_spacing {layer TopMetal2 width 5.0 run 50.0 space 5.0}
   }
 }
-set target [dict get $targets $level]
+set target [dict get $targets [dict get $levels $level kit]]
 set utilization_target 0.58
 set utilization_tolerance 0.005
 set chains {clk 7 cfg_clk 1}
@@ -60,7 +74,9 @@ proc pin_box {bterm} {
 }
 
 # UTILIZATION
-if {$stage eq "floorplan"} {
+# The target is a starting utilization and is judged on the floorplan. A final layout keeps the outline that its
+# floorplan was judged in, with the clock tree, repair and any ECO cells added, so its figure is only reported.
+if {$stage in {floorplan final}} {
   set area 0.0
   foreach inst [$block getInsts] {
     if {[is_logic $inst]} {
@@ -70,8 +86,13 @@ if {$stage eq "floorplan"} {
   }
   set core [$block getCoreArea]
   set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
-  verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+  if {$stage eq "floorplan"} {
+    verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+      [format "%.2f%% of the core (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+  } else {
+    puts [format "NOTE utilization: %.2f%% of the core at the final stage, not judged (target %.0f%% at the floorplan)" \
+      [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+  }
 }
 
 # SOUTH PINS IN THE PIN-ORDER FILE'S ORDER
@@ -366,6 +387,7 @@ if {$stage ne "floorplan"} {
   set problems {}
   set seen [dict create]
   set summary {}
+  set traced {}
   set chain 0
   foreach {clock count} $chains {
     for {set k 0} {$k < $count} {incr k} {
@@ -384,6 +406,9 @@ if {$stage ne "floorplan"} {
           break
         }
         dict set seen $next $chain
+        if {$length == 0} {
+          set first $next
+        }
         if {[clock_of $next] ne $clock} {
           lappend problems "chain $chain holds [$next getName] of [clock_of $next]"
         }
@@ -444,6 +469,7 @@ if {$stage ne "floorplan"} {
         lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
       }
       lappend summary $length
+      lappend traced [list $clock $length [expr {$length ? [$first getName] : ""}] [expr {$length ? [$last getName] : ""}]]
       incr chain
     }
   }
@@ -453,6 +479,31 @@ if {$stage ne "floorplan"} {
   }
   verdict scan_chains [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [lrange $problems 0 4] : "$chain chains of $summary flops, [llength $flops] in all"}]
+
+  # CHAINS AS STITCHED
+  # A layout that keeps its level's chains, such as an ECO's, still has each chain's domain, length and end
+  # registers as the stitching report gives them.
+  if {[info exists ::env(CHAIN_REPORT)]} {
+    set stream [open $::env(CHAIN_REPORT)]
+    set stitched {}
+    foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+      lappend stitched [lrange [split [string trim $line]] 1 4]
+    }
+    close $stream
+    set problems {}
+    if {[llength $stitched] != [llength $traced]} {
+      lappend problems "[llength $traced] chains, [llength $stitched] in the report"
+    }
+    set index 0
+    foreach row $stitched {
+      if {$row ne [lindex $traced $index]} {
+        lappend problems "chain $index is [join [lindex $traced $index]], stitched as [join $row]"
+      }
+      incr index
+    }
+    verdict chain_report [expr {[llength $problems] == 0}] \
+      [expr {[llength $problems] ? [lrange $problems 0 2] : "$chain chains as in [file tail $::env(CHAIN_REPORT)] (domain, length, first and last register)"}]
+  }
 }
 
 puts "$passed passed, $failed failed"

@@ -3,16 +3,21 @@ import re
 import subprocess
 import sys
 
-level, floorplan_def, placed_def, work = sys.argv[1:5]
-viewer = os.environ.get("VIEWER", "openroad -no_init -exit").split()
-os.makedirs(work, exist_ok=True)
+VIEWER = os.environ.get("VIEWER", "openroad -no_init -exit").split()
 
 
-def run_check(stage, def_file):
+def run_check(level, stage, def_file, chain_report=None):
     environment = dict(os.environ, CHECK_STAGE=stage, DEF_FILE=def_file, LEVEL=level)
-    result = subprocess.run(viewer + ["checks/placed_design.tcl"], env=environment,
+    if chain_report:
+        environment["CHAIN_REPORT"] = chain_report
+    result = subprocess.run(VIEWER + ["checks/placed_design.tcl"], env=environment,
                             capture_output=True, text=True, timeout=1800)
     return result.returncode, result.stdout + result.stderr
+
+
+# A level's name holds its kit (wmv_KIT, with a grade or _eco after it).
+def kit_of(level):
+    return level.split("_")[1]
 
 
 def section(text, name):
@@ -104,42 +109,56 @@ def chain_ends_on_synchronizer(text):
     return text[:start] + nets + text[end:]
 
 
-# CASES
 # Each case: name, stage, source DEF, spoiler, the check that must fail.
-cases = [
-    ("fewer rows", "floorplan", floorplan_def, fewer_rows, "utilization"),
-    ("swapped pins", "floorplan", floorplan_def, swapped_pins, "south_pins"),
-    ("scan pin north", "floorplan", floorplan_def, scan_pin_north, "scan_pins"),
-    ("broken chain", "placed", placed_def, broken_chain, "scan_chains"),
-    ("chain ends on a synchronizer", "placed", placed_def, chain_ends_on_synchronizer, "scan_chains"),
-]
-if level == "wmv_asap7":
-    cases += [
-        ("moved strap", "floorplan", floorplan_def, lambda text: moved_strap(text, "M9", "M7"), "layers"),
-        ("all cells SLVT", "floorplan", floorplan_def, all_slvt, "slvt_share"),
-    ]
-else:
-    cases += [
-        ("moved strap", "floorplan", floorplan_def, lambda text: moved_strap(text, "TopMetal1", "Metal5"), "layers"),
-        ("close wide lines", "floorplan", floorplan_def, close_wide_lines, "wide_spacing"),
-    ]
+def spoil_and_check(level, work, cases, chain_report=None):
+    passed = failed = 0
+    for name, stage, source, spoil, check in cases:
+        spoilt = os.path.join(work, re.sub(r"\W+", "_", name) + ".def")
+        with open(source) as stream:
+            text = stream.read()
+        with open(spoilt, "w") as stream:
+            stream.write(spoil(text))
+        code, output = run_check(level, stage, spoilt, chain_report)
+        lines = [line for line in output.splitlines() if line.startswith("FAIL " + check + ":")]
+        ok = code != 0 and len(lines) == 1
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {lines[0] if lines else 'not caught'}")
+        passed, failed = passed + ok, failed + (not ok)
+    return passed, failed
 
-passed = failed = 0
-for stage, def_file in (("floorplan", floorplan_def), ("placed", placed_def)):
-    code, output = run_check(stage, def_file)
-    ok = code == 0
-    print(f"{'PASS' if ok else 'FAIL'} good {stage} DEF passes")
-    passed, failed = passed + ok, failed + (not ok)
-for name, stage, source, spoil, check in cases:
-    spoilt = os.path.join(work, re.sub(r"\W+", "_", name) + ".def")
-    with open(source) as stream:
-        text = stream.read()
-    with open(spoilt, "w") as stream:
-        stream.write(spoil(text))
-    code, output = run_check(stage, spoilt)
-    lines = [line for line in output.splitlines() if line.startswith("FAIL " + check + ":")]
-    ok = code != 0 and len(lines) == 1
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {lines[0] if lines else 'not caught'}")
-    passed, failed = passed + ok, failed + (not ok)
-print(f"{passed} passed, {failed} failed")
-sys.exit(1 if failed else 0)
+
+# CASES
+def main():
+    level, floorplan_def, placed_def, work = sys.argv[1:5]
+    os.makedirs(work, exist_ok=True)
+    cases = [
+        ("fewer rows", "floorplan", floorplan_def, fewer_rows, "utilization"),
+        ("swapped pins", "floorplan", floorplan_def, swapped_pins, "south_pins"),
+        ("scan pin north", "floorplan", floorplan_def, scan_pin_north, "scan_pins"),
+        ("broken chain", "placed", placed_def, broken_chain, "scan_chains"),
+        ("chain ends on a synchronizer", "placed", placed_def, chain_ends_on_synchronizer, "scan_chains"),
+    ]
+    if kit_of(level) == "asap7":
+        cases += [
+            ("moved strap", "floorplan", floorplan_def, lambda text: moved_strap(text, "M9", "M7"), "layers"),
+            ("all cells SLVT", "floorplan", floorplan_def, all_slvt, "slvt_share"),
+        ]
+    else:
+        cases += [
+            ("moved strap", "floorplan", floorplan_def, lambda text: moved_strap(text, "TopMetal1", "Metal5"), "layers"),
+            ("close wide lines", "floorplan", floorplan_def, close_wide_lines, "wide_spacing"),
+        ]
+
+    passed = failed = 0
+    for stage, def_file in (("floorplan", floorplan_def), ("placed", placed_def)):
+        code, output = run_check(level, stage, def_file)
+        ok = code == 0
+        print(f"{'PASS' if ok else 'FAIL'} good {stage} DEF passes")
+        passed, failed = passed + ok, failed + (not ok)
+    spoilt_passed, spoilt_failed = spoil_and_check(level, work, cases)
+    passed, failed = passed + spoilt_passed, failed + spoilt_failed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

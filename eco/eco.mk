@@ -126,11 +126,49 @@ eco-equivalence: $(ECO_SYNTH_DIR)/wmv.v
 	EQ_BASE=$(ECO_EQ_BASE) $(MAKE) --no-print-directory equivalence LEVEL=$(LEVEL) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	  EQ_NETLIST=$(ECO_FINAL_DIR)/wmv.v EQ_DIR=$(ECO_EQ_DIR) EQ_BASE=$(ECO_EQ_BASE) RTL="$(ECO_RTL)"
 
+# PLACED-DESIGN CHECK
+# The check of release 1.0's layouts on the ECO's final DEF: pins, layers, SLVT share, TopMetal2 spacing and the
+# chains, which must still be those of release 1.0's stitching report. Utilization is only reported, because the
+# target is a starting figure and the ECO keeps release 1.0's outline. It reads the final layout as it is.
+ECO_CHECK_LOG = $(ECO_LEVEL_DIR)/logs/check_final.log
+
+.PHONY: eco-check-place eco-timing-correlation eco-check-selftest
+eco-check-place:
+	test -s $(ECO_FINAL_DIR)/wmv.def
+	test -s $(REPORT_DIR)/scan_chains.txt
+	mkdir -p $(ECO_LEVEL_DIR)/logs
+	LEVEL=$(ECO_LEVEL) CHECK_STAGE=final DEF_FILE=$(ECO_FINAL_DIR)/wmv.def CHAIN_REPORT=$(REPORT_DIR)/scan_chains.txt \
+	  $(VIEWER) checks/placed_design.tcl > $(ECO_CHECK_LOG) 2>&1 || { grep -E '^(FAIL|PASS|NOTE)|rror' $(ECO_CHECK_LOG); exit 1; }
+	grep -E '^(FAIL|PASS|NOTE)' $(ECO_CHECK_LOG)
+
+# TIMING CORRELATION
+# Release 1.0's scripts, on the ECO's final database and the ECO level's sign-off run. That run must have read the
+# same final DEF, which correlate.py holds to its report.json.
+ECO_SIGNOFF_TIMING ?= build/signoff/$(ECO_LEVEL)/timing/func
+ECO_CORRELATION_DIR = $(ECO_LEVEL_DIR)/correlation
+
+eco-timing-correlation:
+	test -s $(ECO_FINAL_DIR)/wmv.odb
+	test -d $(ECO_SIGNOFF_TIMING)
+	mkdir -p $(ECO_CORRELATION_DIR) $(ECO_LEVEL_DIR)/logs $(ECO_LEVEL_DIR)/reports
+	FINAL_DIR=$(ECO_FINAL_DIR) SLACK_DIR=$(ECO_CORRELATION_DIR) $(PNR) flow/scripts/slack_dump.tcl \
+	  > $(ECO_LEVEL_DIR)/logs/slack_dump.log 2>&1 || { tail -20 $(ECO_LEVEL_DIR)/logs/slack_dump.log; exit 1; }
+	$(PYTHON) flow/scripts/correlate.py --level $(ECO_LEVEL) --flow $(ECO_CORRELATION_DIR)/flow_slack.tsv \
+	  --signoff $(ECO_SIGNOFF_TIMING) --def $(ECO_FINAL_DIR)/wmv.def --out $(ECO_LEVEL_DIR)/reports/timing_correlation.txt
+
+# Each of the two must fail on an input spoilt in the way that it guards against. The correlation's cases read the
+# slack that eco-timing-correlation wrote.
+eco-check-selftest:
+	test -s $(ECO_CORRELATION_DIR)/flow_slack.tsv
+	VIEWER="$(VIEWER)" $(PYTHON) eco/check_selftest.py --level $(ECO_LEVEL) --def $(ECO_FINAL_DIR)/wmv.def \
+	  --chains $(REPORT_DIR)/scan_chains.txt --flow-slack $(ECO_CORRELATION_DIR)/flow_slack.tsv \
+	  --signoff $(ECO_SIGNOFF_TIMING) --work $(ECO_LEVEL_DIR)/checks
+
 # PROJECT SCRIPTS
-# Equivalence, scan flush through the unchanged chains and the four-state reset run on the ECO's netlists. The
-# placed-design check is not run again: the ECO places no stage of its own, and sign-off's frozen check holds the
-# released placement.
+# Equivalence, the placed-design check, and the scan flush through the unchanged chains and the four-state reset,
+# on the ECO's netlists.
 eco-scripts: eco-equivalence
+	$(MAKE) --no-print-directory eco-check-place LEVEL=$(LEVEL)
 	$(MAKE) --no-print-directory scan-flush LEVEL=$(LEVEL) SCAN_NETLIST=$(ECO_FINAL_DIR)/wmv.v \
 	  SCAN_REPORT=$(REPORT_DIR)/scan_chains.txt SCAN_WORK=$(SIM_DIR)/$(ECO_LEVEL)/scan_flush
 	$(MAKE) --no-print-directory reset-x LEVEL=$(LEVEL) RTL="$(ECO_RTL)" RESET_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/wmv.v \
@@ -147,6 +185,7 @@ eco-signoff-level: eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory eco-views LEVEL=$(LEVEL) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(ECO_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory eco-timing-correlation LEVEL=$(LEVEL) || status=1; \
 	$(MAKE) --no-print-directory eco-scripts LEVEL=$(LEVEL) || status=1; \
 	exit $$status
 

@@ -168,7 +168,7 @@ timing-correlation: $(FINAL_DIR)/wmv.gds
 	SLACK_DIR=$(LEVEL_DIR)/correlation $(PNR) flow/scripts/slack_dump.tcl > $(LOG_DIR)/slack_dump.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/slack_dump.log; exit 1; }
 	$(PYTHON) flow/scripts/correlate.py --level $(LEVEL) --flow $(LEVEL_DIR)/correlation/flow_slack.tsv \
-	  --signoff $(SIGNOFF_TIMING) --out $(REPORT_DIR)/timing_correlation.txt
+	  --signoff $(SIGNOFF_TIMING) --def $(FINAL_DIR)/wmv.def --out $(REPORT_DIR)/timing_correlation.txt
 
 # The floorplan check in CI reads the floorplan and the globally placed design with its chains.
 check-floorplan: $(PLACE_DIR)/gp.odb
@@ -177,6 +177,13 @@ check-floorplan: $(PLACE_DIR)/gp.odb
 	CHECK_STAGE=gp DEF_FILE=$(PLACE_DIR)/gp.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_gp.log 2>&1 \
 	  || { grep -E '^(FAIL|PASS)|rror' $(LOG_DIR)/check_gp.log; exit 1; }
 	grep -hE '^(FAIL|PASS)' $(LOG_DIR)/check_floorplan.log $(LOG_DIR)/check_gp.log
+
+# The final layout: pins, layers, chains and the SLVT share; its utilization is reported, not judged.
+.PHONY: check-final
+check-final: $(FINAL_DIR)/wmv.gds
+	CHECK_STAGE=final DEF_FILE=$(FINAL_DIR)/wmv.def CHAIN_REPORT=$(REPORT_DIR)/scan_chains.txt $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_final.log 2>&1 \
+	  || { grep -E '^(FAIL|PASS)|rror' $(LOG_DIR)/check_final.log; exit 1; }
+	grep -E '^(FAIL|PASS|NOTE)' $(LOG_DIR)/check_final.log
 
 check-place: $(PLACE_DIR)/placed.odb
 	CHECK_STAGE=placed DEF_FILE=$(PLACE_DIR)/placed.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_placed.log 2>&1 \

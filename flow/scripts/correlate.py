@@ -1,14 +1,24 @@
 """Endpoint slack of the flow against sign-off's, worst endpoints first, for the timing correlation record."""
 import argparse
 import csv
+import hashlib
+import json
+import os
 import statistics
 import sys
 
-CORNERS = {
-    "wmv_asap7": {"slow": "SS", "fast": "FF"},
-    "wmv_ihp": {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"},
+KITS = {
+    "wmv_asap7": "asap7",
+    "wmv_asap7_1200": "asap7",
+    "wmv_ihp": "ihp",
+    "wmv_asap7_eco": "asap7",
+    "wmv_ihp_eco": "ihp",
 }
-UNIT_TO_NS = {"wmv_asap7": 1e-3, "wmv_ihp": 1.0}
+CORNERS = {
+    "asap7": {"slow": "SS", "fast": "FF"},
+    "ihp": {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"},
+}
+UNIT_TO_NS = {"asap7": 1e-3, "ihp": 1.0}
 
 
 def read_flow(path, scale):
@@ -39,19 +49,39 @@ def read_signoff(path):
     return slack
 
 
+# Sign-off's run must have read the layout that the flow's slack comes from, or the two time different layouts.
+def check_layout(signoff, def_file):
+    report = os.path.join(os.path.dirname(os.path.dirname(os.path.normpath(signoff))), "report.json")
+    with open(report) as stream:
+        inputs = json.load(stream)["inputs"]
+    path = os.path.relpath(def_file)
+    if path not in inputs:
+        sys.exit(f"{report}: sign-off's run read no {path}")
+    with open(def_file, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    if inputs[path] != digest:
+        sys.exit(f"{report}: sign-off's run read another {path} (sha256 {inputs[path][:12]}, now {digest[:12]})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--flow", required=True, help="flow_slack.tsv of slack_dump.tcl")
     parser.add_argument("--signoff", required=True, help="sign-off's timing folder of one mode")
+    parser.add_argument("--def", dest="def_file", help="the final DEF, which sign-off's run must have read")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    flow = read_flow(args.flow, UNIT_TO_NS[args.level])
+    if args.level not in KITS:
+        sys.exit(f"level {args.level} is not one of {', '.join(KITS)}")
+    kit = KITS[args.level]
+    if args.def_file:
+        check_layout(args.signoff, args.def_file)
+    flow = read_flow(args.flow, UNIT_TO_NS[kit])
     lines = []
     summary = []
-    for corner, signoff_corner in CORNERS[args.level].items():
+    for corner, signoff_corner in CORNERS[kit].items():
         signoff = read_signoff(f"{args.signoff}/{signoff_corner}/sta.tsv")
         for side, check in (("max", "setup"), ("min", "hold")):
             ends = sorted((value, pin) for (s, pin), value in signoff.items() if s == side)[: args.count]
