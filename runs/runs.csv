@@ -44,3 +44,10 @@ release_1_1,1e92f7d,wmv_ihp,signoff,0.2026,0,0.0529,0 edges short,0,650012,make 
 release_1_1,1e92f7d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,654906,make signoff on a clean checkout: ECO SIGNOFF PASS (29 checks); 910 cells added (365 patch 545 repair) 299 removed 0 moved 0 resized 2565 nets rerouted
 release_1_1_release,1e92f7d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,4236,signoff run --release in the work tree (ECO netlists and DEFs equal to the clean run's by checksum): SIGNOFF PASS (30 checks)
 release_1_1_release,1e92f7d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,654906,signoff run --release in the work tree: SIGNOFF PASS (31 checks; extra rules left out at a release)
+grade_1200_synth,68dc941,wmv_asap7_1200,synth,0.002,,,,,3294,synthesis estimate at 833 ps; LVT registers; 21669 cells; SLVT 12.8%; die 6677 um2 at 57.8%
+grade_1200_first_pass,7ba73e3,wmv_asap7_1200,global_place,-0.0069,-0.0161,,,,,first global placement; SLVT 5.9%; six lane endpoints within 7 ps
+grade_1200_first_pass,7ba73e3,wmv_asap7_1200,place,0.0238,0,,,,3905,first placed run met; SLVT 7.5%; 77 registers cloned
+grade_1200_first_pass,7ba73e3,wmv_asap7_1200,cts,0.0441,0,0.0078,,,4147,LVT tree: clk latency 168 ps at SS; skew 29 ps; SLVT 11.7%
+grade_1200_first_pass,7ba73e3,wmv_asap7_1200,global_route,0.0372,0,0.0084,1273 over reduced capacity; 0 edges short,,4179,SLVT 10.9%
+grade_1200_first_pass,7ba73e3,wmv_asap7_1200,eco,0.0375,0,0.0080,0 edges short,0,4205,SLVT 10.7%
+grade_1200_first_pass,68dc941,wmv_asap7_1200,signoff,0.0413,0,0.0040,0 edges short,0,4180,whole sign-off --record: SIGNOFF PASS (27 checks); drop 2.23%; power 15.9 mW; port skew 14.7 ps; project scripts pass
