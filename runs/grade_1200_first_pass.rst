@@ -80,9 +80,13 @@ Project checks
 Open after this pass
 --------------------
 
-* Hold at FF is +4.0 ps at sign-off while the flow read +8.0 ps: the grade's worst hold endpoints read 6 ps worse
-  at sign-off than in the flow, where release 1.0 read 0.8 ps worse. The flow keeps the hold margin of
-  ``wmv_asap7`` (8 ps), so this gap eats it. Closure has to find the cause before the views are written, since a
-  chip's flat timing reads hold inside a block a few picoseconds worse again.
+* Hold at FF is +4.0 ps at sign-off while the flow read +8.0 ps. The worst hold endpoints are the tap input
+  registers, and they read 6 ps worse at sign-off than in the flow, where release 1.0's worst read 0.8 ps worse.
+  Their input budgets are set against the clock arrival of a reference register near the mean. Sign-off picks it
+  in a session of each corner (at FF ``g_lane[0].u_lane.rgb_t3[6]``), while the flow, with both corners loaded,
+  picks one for both (``g_lane[1].u_lane.rgb_t2[13]`` in a session on the final database). The flow keeps the
+  hold margin of ``wmv_asap7`` (8 ps), and this gap takes most of it. Closure has to repair the port paths
+  against sign-off's fast-corner reference, since a chip's flat timing reads hold inside a block a few
+  picoseconds worse again.
 * No Vt recovery pass has run: the 2,949 SLVT cells are those that repair chose.
 * The die-area goal is not yet in the grade's limits.
