@@ -895,9 +895,12 @@ would start near 70% in the 1.06 GHz outline and lose timing in legalization.
 * The units are placed as in release 1.0 (section Placement).
 * Signals route on M1 to M7, and power uses M8 and M9.
 
-The synthesized area, the outline and the starting utilization are recorded in
-the run record "ASAP7 1.2 GHz grade: trial synthesis and outline". The die area
-joins the grade's limits as a goal after the first full pass.
+The trial synthesis grew by much less than that: 21,669 cells and 3,294 um² of
+cells, 0.9% and 0.1% more than release 1.1 at 943 ps. The grade's die is
+115.56 x 57.78 um (6,677 um²) at 57.8% starting utilization, 0.9% larger than
+the 1.06 GHz build's (run record "ASAP7 1.2 GHz grade: trial synthesis and
+outline"). The die area joins the grade's limits as a goal after the first full
+pass.
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
