@@ -51,3 +51,8 @@ grade_1200_first_pass,7ba73e3,wmv_asap7_1200,cts,0.0441,0,0.0078,,,4147,LVT tree
 grade_1200_first_pass,7ba73e3,wmv_asap7_1200,global_route,0.0372,0,0.0084,1273 over reduced capacity; 0 edges short,,4179,SLVT 10.9%
 grade_1200_first_pass,7ba73e3,wmv_asap7_1200,eco,0.0375,0,0.0080,0 edges short,0,4205,SLVT 10.7%
 grade_1200_first_pass,68dc941,wmv_asap7_1200,signoff,0.0413,0,0.0040,0 edges short,0,4180,whole sign-off --record: SIGNOFF PASS (27 checks); drop 2.23%; power 15.9 mW; port skew 14.7 ps; project scripts pass
+release_check_1_2,8576256,wmv_asap7,signoff,0.0507,0,0.0071,,0,,make signoff on a clean checkout with the grade added: SIGNOFF PASS (28 checks with lock); final DEF and netlist equal to release_1_1's; check-final and correlation pass
+release_check_1_2,8576256,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS (29 checks with lock); ECO placed-design check and timing correlation on the final layout pass
+release_check_1_2,8576256,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_1's
+release_check_1_2,8576256,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); ECO placed-design check and timing correlation on the final layout pass
+release_check_1_2,8576256,wmv_asap7_1200,signoff,0.0413,0,0.0040,,0,4180,make signoff-grade in the same checkout: SIGNOFF PASS (27 checks); final DEF and netlist equal to grade_1200_first_pass's

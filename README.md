@@ -19,6 +19,12 @@ applies to a copy under `build/eco/src`, and its layout is a scripted ECO stage 
 
 ![wmv_ihp ECO](doc/images/wmv_ihp_eco.png)
 
+A faster grade of the ASAP7 build, level `wmv_asap7_1200`, implements release 1.1 with `clk` at 0.833 ns
+(1.2 GHz) for SoCs whose warp engine runs at that clock (specification, section "ASAP7 1.2 GHz grade"). It has its
+own outline, LVT registers and an LVT clock tree, and SLVT in logic cells only. It is not released yet.
+
+![wmv_asap7_1200 routed](doc/images/wmv_asap7_1200_route.png)
+
 ## Status
 
 Release 1.1 and release 1.0 are signed off from one command. `make signoff` on a clean checkout of commit
@@ -36,6 +42,15 @@ The ECO's frozen check passed on both levels: no released cell moved or changed 
 outline and clock tree are those of release 1.0. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in
 `runs/signoff.csv`, and the records in `runs/` (records "Release 1.1: functional ECO on the released layouts",
 "Metal fill in IHP timing" and "Closure from one command").
+
+With the grade added, the released configurations were built and signed off again: `make signoff` on a clean
+checkout of commit 8576256 (run `release_check_1_2`, 105 minutes, empty build folder, checkout beside the locked
+limits) ended in SIGNOFF PASS on all four, lock included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29, `wmv_ihp` 29,
+`wmv_ihp_eco` 30), with every project script passing. That run now also gave both ECO layouts the placed-design
+check on their final DEFs and the timing correlation, and every level the check of its final DEF. Its four final
+DEFs and netlists are byte for byte those of run `release_1_1`, and its GDS files differ only in their dates, so the
+recorded figures did not change. `make signoff-grade` in the same checkout then rebuilt the grade, whose final DEF
+and netlist equal those of run `grade_1200_first_pass`, and passed again (27 checks, project scripts passing).
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
@@ -58,14 +73,45 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
   that the floorplan plan describes (specification, section Placement).
 * ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
   at RTL freeze, as the plan's own rule for two lanes asks.
-* The model's own unit test (`tb/wmv_model_test.sv`, patched for release 1.1) is run by hand only; no make target
-  or CI step runs it. The self-checking testbench, which sign-off runs, checks the model against the RTL throughout.
 * The ECO finds its changed registers by random simulation of the two synthesized netlists, not by a proof; the
   equivalence proofs of the final netlists against the patched RTL then cover the result.
-* The ECO layouts get no placed-design check and no timing correlation of their own, since the ECO has no placement
-  stage; sign-off's frozen check holds the released placement.
-* The clean checkout of the final run sat outside the folder that holds the locked limits, so its lock check had
-  nothing to compare. The lock check passed in the work tree at the same commit and in the release runs.
+
+## Grade wmv_asap7_1200
+
+The grade has reached its first full pass. Synthesis at 0.833 ns gave 21,669 cells with 12.8% SLVT, and the
+grade's own outline is 115.56 x 57.78 um (6,677 um2, 57.8% starting utilization). The first placement met the
+period (+23.8 ps at SS with 7.5% SLVT), so no fix was needed before the clock tree. `make layout` at commit
+7ba73e3 and a whole `signoff run --record` on it (run `grade_1200_first_pass`, configuration of commit 68dc941)
+ended in SIGNOFF PASS with 27 checks, both modes included, and the project's checks passed: the equivalence proof
+of the final netlist against the patched RTL, the scan flush, the four-state reset, the placed-design check on the
+placed and final DEFs, and the timing correlation. The records are "ASAP7 1.2 GHz grade: trial synthesis and
+outline", "ASAP7 1.2 GHz grade: placement" and "ASAP7 1.2 GHz grade: first full pass" in `runs/`, the excerpt is
+`runs/signoff_wmv_asap7_1200.txt`.
+
+| target (grade) | result | source |
+|---|---|---|
+| clk 1.2 GHz, setup at SS, 5% OCV, 28 ps uncertainty | +41.3 ps | sign-off slack |
+| hold at the fast corner, 8 ps uncertainty | +4.0 ps | sign-off slack |
+| shift mode 100 MHz, setup and hold | +171.8 ps, +4.0 ps | sign-off slack |
+| func port registers within 41.6 ps of the mean clock arrival | 14.7 ps | sign-off clocks |
+| clock-pin slew at typical, 60 ps | 40.7 ps | sign-off clocks |
+| SLVT at most 35% of the cells | 10.7% (2,949 of 27,489) | placed-design check, final DEF |
+| static IR drop 3% per rail | 2.23% | sign-off ir |
+| latencies 10 and 8 cycles, 2000 checks per 1000 cycles | 10, 8, 2000 | bench on RTL and netlists |
+| power on the workload | 15.9 mW | sign-off power (typical corner) |
+| coverage, mutants | 99.7% / 99.1%, 100% / 100% | sign-off coverage, mutants |
+| DRC, LVS, router | clean | sign-off |
+
+Still open for the grade, for its closure and release 1.2:
+
+* Hold at the fast corner reads 6 ps worse at sign-off than in the flow on the tap input registers, because
+  sign-off sets their budget against a reference register of its own at each corner; the flow's 8 ps margin is
+  mostly taken by it.
+* No Vt recovery pass has run, the die-area goal is not yet in the grade's limits, and the grade has no hand-off
+  views.
+* The plan expected the grade to grow by a fifth and to need about 40% SLVT on its critical paths; it grew by
+  0.9% and uses 10.7% SLVT. The plan also says the 1.06 GHz build keeps its registers and clock buffers in LVT; in
+  fact synthesis chose RVT for most of them and repair moved some into SLVT (specification, section SLVT).
 
 ## Targets and results
 
@@ -105,11 +151,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks for both levels, the lock, design and bench
-checks of both ECO levels on the patched copy of the sources, synthesis, the layout flow through global placement,
-the floorplan and scan check of the placed design, the equivalence proof of the globally placed netlist against the
-RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit c400dda it passed 14 steps of 14 in
-14 minutes on this machine, with four threads a level.
+It runs the model's unit test on release 1.0's and 1.1's model and its selftest on broken copies, sign-off's lock,
+design, bench, coverage and mutants checks for both levels, the lock, design and bench checks of both ECO levels
+and of the grade on the patched copy of the sources, and for both levels and the grade synthesis, the layout flow
+through global placement, the floorplan and scan check of the placed design, the equivalence proof of the globally
+placed netlist against the RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit 32548b2
+it passed 22 steps of 22 in 11 minutes on this machine, with the levels and the grade side by side on four
+threads each.
 
 | command | what it does |
 |---|---|
@@ -118,10 +166,14 @@ RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit c
 | `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage and the GDS, into `build/LEVEL/final` |
 | `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0 also the timing correlation) |
 | `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
-| `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's |
-| `make check-place`, `make scan-flush`, `make reset-x` | the project's checks of the placed design, the scan flush and the four-state reset simulation |
+| `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's, from a sign-off run of the same final DEF |
+| `make check-place`, `make check-final`, `make scan-flush`, `make reset-x` | the project's checks of the placed and the final design, the scan flush and the four-state reset simulation |
+| `make unit-slack LEVEL=.. [SLACK_STAGE=gp]` | the worst setup slack of each unit and the SLVT share of a placed stage |
+| `make signoff-grade` | the grade `wmv_asap7_1200` from the patched RTL to its sign-off run and the project's checks (no views yet) |
+| `make model-test`, `make model-test-selftest` | the model's unit test on release 1.0's and 1.1's model, and on broken copies |
 | `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
 | `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
+| `make eco-check-place`, `make eco-timing-correlation`, `make eco-check-selftest` | the placed-design check and the timing correlation on the ECO's final layout, and both on spoilt inputs |
 | `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
@@ -141,9 +193,9 @@ runs the testbench.
 | `rtl/` | the RTL, one module per file; `rtl/asap7/` and `rtl/ihp/` hold each kit's clock gate wrapper |
 | `model/`, `tb/` | the reference model, its unit tests and the self-checking testbench |
 | `constraints/` | the block SDC, by clock and interface, for the func and shift modes of both kits |
-| `flow/` | the layout flow: stage scripts and each level's setup, floorplan, grid, clock and ECO settings, and the pin order |
-| `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset |
-| `signoff/`, `designs/` | the sign-off configuration of each level and of its ECO, and the specification's locked limits |
+| `flow/` | the layout flow: stage scripts and each level's and the grade's setup, floorplan, grid, clock and ECO settings, and the pin order |
+| `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset, the model's unit test |
+| `signoff/`, `designs/` | the sign-off configuration of each level, of its ECO and of the grade, and the specification's locked limits |
 | `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO |
 | `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
