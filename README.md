@@ -109,9 +109,10 @@ Still open for the grade, for its closure and release 1.2:
   mostly taken by it.
 * No Vt recovery pass has run, the die-area goal is not yet in the grade's limits, and the grade has no hand-off
   views.
-* The plan expected the grade to grow by a fifth and to need about 40% SLVT on its critical paths; it grew by
-  0.9% and uses 10.7% SLVT. The plan also says the 1.06 GHz build keeps its registers and clock buffers in LVT; in
-  fact synthesis chose RVT for most of them and repair moved some into SLVT (specification, section SLVT).
+* The grade was expected to grow by a fifth and to need about 40% SLVT on its critical paths; it grew by 0.9%
+  and uses 10.7% SLVT. The plan also took the 1.06 GHz build's registers and clock buffers to be LVT, but its
+  synthesis chose RVT for most of them and repair moved some into SLVT; the grade keeps them out of SLVT and makes
+  them LVT (specification, section ASAP7 1.2 GHz grade).
 
 ## Targets and results
 
