@@ -115,3 +115,7 @@ max = 18
 [[goal]]
 figure = "bench_record_to_freeze_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"                # the grade's own outline at 58% starting utilization
+max = 6680
