@@ -102,24 +102,52 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# ENGINE PORTS
+# REFERENCE REGISTERS
+# Port budgets count from the clock arrival at the register nearest the mean. Sign-off times each corner in a
+# session of its own, so at_mean_arrival takes that corner's register there. A layout session that sets
+# reference_corners holds both corners at once: its late budgets then count from the slow corner's register and
+# its early budgets from the fast corner's, so that repair sees the budgets that sign-off times at each corner.
 source /opt/signoff/sdc.tcl
-set engine_clock [at_mean_arrival clk]
+proc port_references {clock} {
+  set reference [at_mean_arrival $clock]
+  if {![info exists ::reference_corners] || [lsearch -exact $reference -reference_pin] < 0} {
+    return [dict create max $reference min $reference]
+  }
+  set arrivals [::clock_arrival::sinks $clock]
+  if {[dict size $arrivals] < 2} {
+    return [dict create max $reference min $reference]
+  }
+  set found {}
+  dict for {side corner} $::reference_corners {
+    if {![dict exists $arrivals $corner]} {
+      error "wmv.sdc: reference corner $corner is not loaded"
+    }
+    set pins [dict get $arrivals $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    dict set found $side [list -clock $clock -reference_pin $pin]
+  }
+  return $found
+}
+
+# ENGINE PORTS
+set engine_clock [port_references clk]
 set engine_inputs [get_ports {rec_* tap_*}]
 set engine_outputs [get_ports {freeze fault}]
-set_input_delay {*}$engine_clock -max $bus_input $engine_inputs
-set_input_delay {*}$engine_clock -min 0 $engine_inputs
-set_output_delay {*}$engine_clock -max $result_output $engine_outputs
-set_output_delay {*}$engine_clock -min 0 $engine_outputs
+set_input_delay {*}[dict get $engine_clock max] -max $bus_input $engine_inputs
+set_input_delay {*}[dict get $engine_clock min] -min 0 $engine_inputs
+set_output_delay {*}[dict get $engine_clock max] -max $result_output $engine_outputs
+set_output_delay {*}[dict get $engine_clock min] -min 0 $engine_outputs
 
 # REGISTER PORT
-set register_clock [at_mean_arrival cfg_clk]
+set register_clock [port_references cfg_clk]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}$register_clock -max $register_delay $register_inputs
-set_input_delay {*}$register_clock -min 0 $register_inputs
-set_output_delay {*}$register_clock -max $register_delay $register_outputs
-set_output_delay {*}$register_clock -min 0 $register_outputs
+set_input_delay {*}[dict get $register_clock max] -max $register_delay $register_inputs
+set_input_delay {*}[dict get $register_clock min] -min 0 $register_inputs
+set_output_delay {*}[dict get $register_clock max] -max $register_delay $register_outputs
+set_output_delay {*}[dict get $register_clock min] -min 0 $register_outputs
 
 # SCAN PORTS
 # Chains 0 to 6 hold clk registers and chain 7 the cfg_clk registers, so each chain's ports are timed against its
@@ -128,14 +156,14 @@ set clk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set cfg_scan_input [get_ports {scan_in[7]}]
 set cfg_scan_output [get_ports {scan_out[7]}]
-set_input_delay {*}$engine_clock -max $scan_delay $clk_scan_inputs
-set_input_delay {*}$engine_clock -min 0 $clk_scan_inputs
-set_output_delay {*}$engine_clock -max $scan_delay $clk_scan_outputs
-set_output_delay {*}$engine_clock -min 0 $clk_scan_outputs
-set_input_delay {*}$register_clock -max $scan_delay $cfg_scan_input
-set_input_delay {*}$register_clock -min 0 $cfg_scan_input
-set_output_delay {*}$register_clock -max $scan_delay $cfg_scan_output
-set_output_delay {*}$register_clock -min 0 $cfg_scan_output
+set_input_delay {*}[dict get $engine_clock max] -max $scan_delay $clk_scan_inputs
+set_input_delay {*}[dict get $engine_clock min] -min 0 $clk_scan_inputs
+set_output_delay {*}[dict get $engine_clock max] -max $scan_delay $clk_scan_outputs
+set_output_delay {*}[dict get $engine_clock min] -min 0 $clk_scan_outputs
+set_input_delay {*}[dict get $register_clock max] -max $scan_delay $cfg_scan_input
+set_input_delay {*}[dict get $register_clock min] -min 0 $cfg_scan_input
+set_output_delay {*}[dict get $register_clock max] -max $scan_delay $cfg_scan_output
+set_output_delay {*}[dict get $register_clock min] -min 0 $cfg_scan_output
 
 # CLOCK CROSSINGS
 # The register port passes its request and acknowledge levels between clk and cfg_clk through two-flop synchronizers.
@@ -157,8 +185,8 @@ set_false_path -hold -from $clk_registers -to [get_clocks cfg_clk]
 # RESETS
 # rst_n and cfg_rst_n are asynchronous at the pins and feed only the two-flop synchronizer of their own domain. Each
 # is given its domain's clock, so that its path is timed, and is then bounded like the crossings.
-set_input_delay {*}$engine_clock 0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports cfg_rst_n]
+set_input_delay {*}[dict get $engine_clock max] 0 [get_ports rst_n]
+set_input_delay {*}[dict get $register_clock max] 0 [get_ports cfg_rst_n]
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 # Reset pins into their synchronizers, bounded to one clk period.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs

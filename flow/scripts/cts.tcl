@@ -121,6 +121,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+refresh_port_budgets
 report_clock_tree $report_dir/cts_tree_built.rpt
 report_slack_table $report_dir/cts_slack_built.rpt
 

@@ -29,6 +29,7 @@ write_stage routed $route_dir
 # The database is written first, because extraction drops the router's patches.
 source $flow_dir/scripts/extract.tcl
 extract_wires $route_dir/routed.spef
+refresh_port_budgets
 report_slack_table $report_dir/route_slack.rpt
 report_clock_tree $report_dir/route_tree.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

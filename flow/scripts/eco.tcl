@@ -16,6 +16,7 @@ source $flow_dir/scripts/extract.tcl
 proc extract {name} {
   global eco_dir
   extract_wires $eco_dir/$name.spef
+  refresh_port_budgets
 }
 
 proc limit_misses {} {

@@ -14,6 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Without -allow_congestion the route fails on overflow, and detailed routing does not start.
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+refresh_port_budgets
 report_slack_table $report_dir/grt_slack_routed.rpt
 
 # REPAIR ON THE GLOBAL ROUTES

@@ -39,6 +39,14 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# A level that sets reference_corners picks the port budgets' reference registers from timing with wires, so it
+# reads the constraints again once the parasitics are in.
+proc refresh_port_budgets {} {
+  if {[info exists ::reference_corners]} {
+    read_sdc $::env(FLOW_SDC)
+  }
+}
+
 proc write_stage {stage {dir ""}} {
   global place_dir
   if {$dir eq ""} {

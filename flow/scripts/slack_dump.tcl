@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_stage wmv $::env(FINAL_DIR)
 source $flow_dir/scripts/extract.tcl
 extract_wires $::env(SLACK_DIR)/final.spef
+refresh_port_budgets
 
 # ENDPOINT SLACK BY CORNER
 # Every endpoint's worst setup and hold slack at each corner, as the flow's own repairs see them.

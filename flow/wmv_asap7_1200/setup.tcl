@@ -33,6 +33,10 @@ set scan_swap {
 set scan_pins {data D enable SE input SI outputs {QN}}
 set slvt_pattern *_ASAP7_75t_SL
 
+# TIMING
+# Port budgets count from each corner's own reference register, as sign-off times them (wmv.sdc).
+set ::reference_corners {max slow min fast}
+
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
