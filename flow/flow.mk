@@ -10,6 +10,7 @@ PLACE_DIR := $(LEVEL_DIR)/place
 CTS_DIR := $(LEVEL_DIR)/cts
 ROUTE_DIR := $(LEVEL_DIR)/route
 ECO_DIR := $(LEVEL_DIR)/eco
+RECOVER_DIR := $(LEVEL_DIR)/recover
 FINAL_DIR := $(LEVEL_DIR)/final
 REPORT_DIR := $(LEVEL_DIR)/reports
 LOG_DIR := $(LEVEL_DIR)/logs
@@ -26,7 +27,7 @@ PLACE_INPUTS := $(FLOW_SDC) $(COMMON) flow/$(LEVEL)/place.tcl
 
 ROUTE_INPUTS := $(PLACE_INPUTS) flow/scripts/extract.tcl flow/scripts/clock_report.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl
 
-export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR REPORT_DIR
+export LEVEL THREADS NETLIST FLOW_SDC PLACE_DIR CTS_DIR ROUTE_DIR ECO_DIR RECOVER_DIR FINAL_DIR REPORT_DIR
 
 # STAMPS
 # A stage is redone when the content of its inputs changes: its stamp holds the checksum of the
@@ -38,7 +39,7 @@ define write_stamp
 endef
 
 .PHONY: FORCE floorplan place-gp clone place picture check-floorplan check-place check-selftest
-.PHONY: cts global-route route eco gds layout route-picture
+.PHONY: cts global-route route eco recover gds layout route-picture
 FORCE:
 
 $(PLACE_DIR)/floorplan.md5: $(NETLIST) FORCE
@@ -65,17 +66,24 @@ $(ROUTE_DIR)/routed.md5: $(ROUTE_DIR)/grt.odb FORCE
 $(ECO_DIR)/eco.md5: $(ROUTE_DIR)/routed.odb FORCE
 	$(call write_stamp,$(ROUTE_DIR)/routed.def $(ROUTE_INPUTS) flow/scripts/eco.tcl flow/$(LEVEL)/eco.tcl,$(LEVEL))
 
+# A level with recovery settings returns SLVT logic to LVT after the ECO, and its final stage reads that database.
+RECOVER_SETTINGS := $(wildcard flow/$(LEVEL)/recover.tcl)
+FINAL_SOURCE := $(if $(RECOVER_SETTINGS),$(RECOVER_DIR)/recover,$(ECO_DIR)/eco)
+
+$(RECOVER_DIR)/recover.md5: $(ECO_DIR)/eco.odb FORCE
+	$(call write_stamp,$(ECO_DIR)/eco.def $(ROUTE_INPUTS) flow/scripts/recover.tcl $(RECOVER_SETTINGS),$(LEVEL))
+
 # A level with fill settings gets metal fill in its GDS; the others keep the stamp that they had without it.
 FILL_SETTINGS := $(wildcard flow/$(LEVEL)/fill.toml)
 FILL_INPUTS := $(if $(FILL_SETTINGS),$(FILL_SETTINGS) flow/scripts/metal_fill.py)
 
-$(FINAL_DIR)/final.md5: $(ECO_DIR)/eco.odb FORCE
-	$(call write_stamp,$(ECO_DIR)/eco.def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py $(FILL_INPUTS),$(LEVEL))
+$(FINAL_DIR)/final.md5: $(FINAL_SOURCE).odb FORCE
+	$(call write_stamp,$(FINAL_SOURCE).def $(COMMON) flow/$(LEVEL)/route.tcl flow/$(LEVEL)/gds.tcl flow/scripts/final.tcl flow/scripts/merge_gds.py $(FILL_INPUTS),$(LEVEL))
 
 # STAGES
 define run_stage
 	@mkdir -p $(PLACE_DIR) $(REPORT_DIR) $(LOG_DIR)
-	$(PNR) flow/scripts/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	$(2) $(PNR) flow/scripts/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
 $(PLACE_DIR)/floorplan.odb: $(PLACE_DIR)/floorplan.md5
@@ -103,10 +111,20 @@ $(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/routed.md5
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.md5
 	$(call run_stage,eco)
 
+# Leakage at the typical and slow corners, before and after, goes beside the stage's own figures.
+$(RECOVER_DIR)/recover.odb: $(RECOVER_DIR)/recover.md5
+	$(call run_stage,recover)
+	rm -f $(REPORT_DIR)/recover_leakage.txt
+	for stage in eco recover; do \
+	  LEAKAGE_ODB=$(LEVEL_DIR)/$$stage/$$stage.odb LEAKAGE_LABEL=$$stage LEAKAGE_REPORT=$(REPORT_DIR)/recover_leakage.txt \
+	    $(PNR) flow/scripts/leakage.tcl > $(LOG_DIR)/leakage_$$stage.log 2>&1 || { tail -20 $(LOG_DIR)/leakage_$$stage.log; exit 1; }; \
+	done
+	cat $(REPORT_DIR)/recover_figures.txt $(REPORT_DIR)/recover_leakage.txt
+
 # The final stage writes the database, DEF and netlist under fixed names, then merges the cells' GDS into the DEF.
 # Metal fill is added to the merged GDS alone, in its top cell, so the database and DEF hold no fill.
 $(FINAL_DIR)/wmv.gds: $(FINAL_DIR)/final.md5
-	$(call run_stage,final)
+	$(call run_stage,final,FINAL_SOURCE=$(FINAL_SOURCE).odb)
 	$(KLAYOUT) -zz -r flow/scripts/merge_gds.py -rd inputs=$(FINAL_DIR)/gds_inputs.txt > $(LOG_DIR)/merge_gds.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/merge_gds.log; rm -f $@; exit 1; }
 ifneq ($(FILL_SETTINGS),)
@@ -122,6 +140,7 @@ cts: $(CTS_DIR)/cts.odb
 global-route: $(ROUTE_DIR)/grt.odb
 route: $(ROUTE_DIR)/routed.odb
 eco: $(ECO_DIR)/eco.odb
+recover: $(RECOVER_DIR)/recover.odb
 gds: $(FINAL_DIR)/wmv.gds
 layout: gds
 
@@ -193,3 +212,15 @@ check-place: $(PLACE_DIR)/placed.odb
 # Each check must fail on a DEF spoilt in the way that it guards against.
 check-selftest: $(PLACE_DIR)/placed.odb
 	VIEWER="$(VIEWER)" $(PYTHON) checks/selftest.py $(LEVEL) $(PLACE_DIR)/floorplan.def $(PLACE_DIR)/placed.def $(LEVEL_DIR)/checks
+
+# PORT REFERENCE
+# The port paths of the final layout with the budgets' reference register as the flow picked it before wires, and
+# as sign-off picks it at each corner. It reads the final layout as it is.
+REFERENCE_DIR ?= $(LEVEL_DIR)/reference
+.PHONY: port-reference
+port-reference:
+	test -s $(FINAL_DIR)/wmv.odb
+	mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	REFERENCE_DIR=$(REFERENCE_DIR) REFERENCE_REPORT=$(REPORT_DIR)/port_reference.txt $(PNR) flow/scripts/port_reference.tcl \
+	  > $(LOG_DIR)/port_reference.log 2>&1 || { tail -20 $(LOG_DIR)/port_reference.log; exit 1; }
+	cat $(REPORT_DIR)/port_reference.txt

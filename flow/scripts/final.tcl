@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/$level/route.tcl
 source $flow_dir/$level/gds.tcl
 set final_dir $::env(FINAL_DIR)
-read_db $::env(ECO_DIR)/eco.odb
+# The last stage's database: the ECO's, or the Vt recovery's where a level has one.
+if {[info exists ::env(FINAL_SOURCE)]} {
+  read_db $::env(FINAL_SOURCE)
+} else {
+  read_db $::env(ECO_DIR)/eco.odb
+}
 
 # FINAL VIEWS
 file mkdir $final_dir
