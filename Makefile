@@ -51,7 +51,7 @@ help:
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs: the model's unit test, both levels and the grade"
 	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's and 1.1's model"
-	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO included"
+	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO and the grades included"
 	@echo "make signoff-grade                     the grades (wmv_asap7_1200) from RTL to sign-off"
 	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
 
@@ -182,12 +182,9 @@ signoff-scripts:
 # A whole run records its figures in runs/signoff.csv, which is then committed; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 
-# A grade gets its hand-off views once it is closed.
-SIGNOFF_VIEWS = $(if $(filter $(LEVEL),$(GRADES)),,views views-check)
-
 signoff-level: signoff-layout
 	status=0; \
-	$(if $(SIGNOFF_VIEWS),$(MAKE) $(SIGNOFF_VIEWS) LEVEL=$(LEVEL) || status=1;) \
+	$(MAKE) views views-check LEVEL=$(LEVEL) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) timing-correlation LEVEL=$(LEVEL) || status=1; \
 	$(MAKE) signoff-scripts LEVEL=$(LEVEL) || status=1; \
@@ -204,6 +201,7 @@ layout-run-%:
 eco-layout-run-%:
 	$(MAKE) --no-print-directory eco-layout LEVEL=$* THREADS=$(LAYOUT_THREADS)
 
+# The grades follow, each built on its own thread count, with their views, correlation and scripts.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix layout-run-,$(LEVELS)) || status=1; \
@@ -213,9 +211,12 @@ signoff:
 	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
 	  $(MAKE) eco-signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
 	done; \
+	for level in $(GRADES); do \
+	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(GRADE_THREADS) || status=1; \
+	done; \
 	exit $$status
 
-# The grades are built and signed off apart from the releases, one at a time, on eight threads.
+# A grade is built on eight threads, which fix its layout.
 GRADE_THREADS ?= 8
 
 signoff-grade:

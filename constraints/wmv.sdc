@@ -113,6 +113,9 @@ proc port_references {clock} {
   if {![info exists ::reference_corners] || [lsearch -exact $reference -reference_pin] < 0} {
     return [dict create max $reference min $reference]
   }
+  if {[info commands ::clock_arrival::sinks] eq ""} {
+    error "wmv.sdc: reference_corners needs the layout tool's clock arrivals"
+  }
   set arrivals [::clock_arrival::sinks $clock]
   if {[dict size $arrivals] < 2} {
     return [dict create max $reference min $reference]

@@ -170,7 +170,8 @@ route-picture: $(FINAL_DIR)/wmv.gds
 # The unit picture colours the final placement by unit and marks the ports; its log counts the cells of each unit.
 PICTURE_DIR ?= build/pictures
 .PHONY: unit-picture
-unit-picture: $(FINAL_DIR)/wmv.gds
+unit-picture:
+	test -s $(FINAL_DIR)/wmv.gds
 	mkdir -p doc/images $(PICTURE_DIR)
 	$(KLAYOUT) -zz -r flow/scripts/unit_picture.py -rd inputs=$(FINAL_DIR)/gds_inputs.txt -rd level=$(LEVEL) \
 	  -rd image=doc/images/$(LEVEL)_units.png > $(PICTURE_DIR)/$(LEVEL)_units.log 2>&1 \

@@ -9,20 +9,25 @@ VIEWS_SDC ?= constraints/wmv.sdc
 # in the layout tool's session the same constraints read port slack up to 30 ps apart from sign-off's.
 STA ?= sta
 
+# KIT SETTINGS
+# Keyed by kit, not level, so that a grade takes the settings of its kit.
+
 # Library units and the decimals of resolved times
-VIEWS_UNITS_wmv_asap7 := ps fF 1
-VIEWS_UNITS_wmv_ihp := ns pF 3
-VIEWS_UNITS = $(VIEWS_UNITS_$(LEVEL))
+VIEWS_UNITS_asap7 := ps fF 1
+VIEWS_UNITS_ihp := ns pF 3
+VIEWS_UNITS = $(VIEWS_UNITS_$(KIT))
 
 # Layer of the supply pins that the chip's grid joins
-VIEWS_SUPPLY_LAYER_wmv_asap7 := M9
-VIEWS_SUPPLY_LAYER_wmv_ihp := TopMetal2
+VIEWS_SUPPLY_LAYER_asap7 := M9
+VIEWS_SUPPLY_LAYER_ihp := TopMetal2
+VIEWS_SUPPLY_LAYER = $(VIEWS_SUPPLY_LAYER_$(KIT))
 
 # Largest difference in port slack, in library units, between a Liberty view and the routed design's own timing, and
 # between the integration constraints and sign-off's: a quarter of the specification's hold uncertainty (8 ps and
 # 50 ps), so that an error of the views leaves most of that margin to the chip.
-VIEWS_TOLERANCE_wmv_asap7 := 2
-VIEWS_TOLERANCE_wmv_ihp := 0.0125
+VIEWS_TOLERANCE_asap7 := 2
+VIEWS_TOLERANCE_ihp := 0.0125
+VIEWS_TOLERANCE = $(VIEWS_TOLERANCE_$(KIT))
 
 VIEW_FILES := wmv.gds wmv.v wmv_lvs.v wmv.lef wmv_slow.lib wmv_fast.lib wmv_slow.spef wmv_fast.spef \
   wmv_func.sdc wmv_shift.sdc wmv_pins.csv
@@ -40,6 +45,8 @@ VIEWS_SESSION = LEVEL=$(LEVEL) THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_W
 # The views read a copy of the final layout, taken again when its content changes. The layout's own targets are no
 # prerequisites, so that building the views never rebuilds the layout.
 $(VIEWS_WORK)/final.md5: FORCE
+	@test -n "$(word 3,$(VIEWS_UNITS))" -a -n "$(VIEWS_SUPPLY_LAYER)" -a -n "$(VIEWS_TOLERANCE)" \
+	  || { echo "views: no view settings for kit '$(KIT)' of $(LEVEL)"; exit 1; }
 	@for file in $(VIEWS_FINAL); do \
 	  test -s $$file || { echo "views: $$file is missing; run make layout LEVEL=$(LEVEL) first"; exit 1; }; \
 	done
@@ -92,13 +99,13 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 # integration constraints against sign-off's on the routed design.
 # All three read the copy of the final layout that the views were built from, and views-check builds the views
 # again first if the layout has changed since.
-VIEWS_LEF_CHECK = $(PYTHON) checks/views/lef_check.py --def $(VIEWS_WORK)/wmv.def --supply-layer $(VIEWS_SUPPLY_LAYER_$(LEVEL)) \
+VIEWS_LEF_CHECK = $(PYTHON) checks/views/lef_check.py --def $(VIEWS_WORK)/wmv.def --supply-layer $(VIEWS_SUPPLY_LAYER) \
   $$(LEVEL=$(LEVEL) tclsh checks/views/kit_files.tcl lef)
 VIEWS_LIBERTY_CHECK = $(PYTHON) checks/views/liberty_check.py --sta "$(VIEW_TIMER)" --level $(LEVEL) --netlist $(VIEWS_DIR)/wmv.v \
-  --sdc $(VIEWS_DIR)/wmv_func.sdc --tolerance $(VIEWS_TOLERANCE_$(LEVEL))
+  --sdc $(VIEWS_DIR)/wmv_func.sdc --tolerance $(VIEWS_TOLERANCE)
 
 VIEWS_SDC_CHECK = $(PYTHON) checks/views/sdc_check.py --sta "$(STA)" --level $(LEVEL) --netlist $(VIEWS_DIR)/wmv.v \
-  --spef-dir $(VIEWS_DIR) --signoff-sdc $(VIEWS_SDC) --tolerance $(VIEWS_TOLERANCE_$(LEVEL))
+  --spef-dir $(VIEWS_DIR) --signoff-sdc $(VIEWS_SDC) --tolerance $(VIEWS_TOLERANCE)
 
 views-check: views
 	status=0; \
@@ -115,7 +122,7 @@ VIEWS_SELFTEST = $(VIEWS_WORK)/selftest
 
 views-selftest: views
 	$(PYTHON) checks/views/selftest.py --work $(VIEWS_SELFTEST) --views $(VIEWS_DIR) \
-	  --tolerance $(VIEWS_TOLERANCE_$(LEVEL)) --lef-check '$(VIEWS_LEF_CHECK)' \
+	  --tolerance $(VIEWS_TOLERANCE) --lef-check '$(VIEWS_LEF_CHECK)' \
 	  --liberty-check '$(VIEWS_LIBERTY_CHECK) --corner slow --spef $(VIEWS_DIR)/wmv_slow.spef' \
 	  --sdc-check '$(VIEWS_SDC_CHECK)'
 

@@ -2,6 +2,9 @@ set level $::env(LEVEL)
 set view_corner $::env(VIEW_CORNER)
 set flow_dir [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow]
 source $flow_dir/$level/setup.tcl
+# The level's settings are read for its libraries alone. Its reference_corners is a layout setting that sign-off's
+# session never has, and with it the constraints ask OpenSTA for a proc that only the layout tool's session defines.
+unset -nocomplain ::reference_corners
 foreach lib $liberty($view_corner) {
   read_liberty $lib
 }
