@@ -51,6 +51,20 @@ top = "wmv_tb"
 files = ["build/eco/src/model/wmv_model_pkg.sv", "build/eco/src/tb/wmv_tb.sv"]
 plusargs = ["+test=saturation"]
 
+# HAND-OFF VIEWS
+# The committed views are those that make views builds from the final layout.
+[[rebuilt]]
+committed = "views/wmv_asap7_1200/wmv.lef"
+built = "build/wmv_asap7_1200/views/wmv.lef"
+
+[[rebuilt]]
+committed = "views/wmv_asap7_1200/wmv_*.lib"
+built = "build/wmv_asap7_1200/views/wmv_*.lib"
+
+[[rebuilt]]
+committed = "constraints/integration/wmv_asap7_1200/wmv_*.sdc"
+built = "build/wmv_asap7_1200/views/wmv_*.sdc"
+
 # POWER
 [power]
 workload = "test=workload"
