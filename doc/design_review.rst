@@ -163,8 +163,8 @@ fixed in the plan. The rows continue the numbering of the review of the plan.
      - high
      - The grade has its own 2:1 outline at 58% starting utilization, sized
        from its own synthesized and scan-swapped netlist, with the pins, pin
-       order, edges and layers of the 1.06 GHz build. The die area joins the
-       grade's limits as a goal after the first full pass.
+       order, edges and layers of the 1.06 GHz build. The die area is a goal
+       in the grade's limits, 6,680 um² at most.
      - Run record "ASAP7 1.2 GHz grade: trial synthesis and outline" (cells,
        area, outline), and the utilization check of the placed-design check on
        every layout of the grade
@@ -195,7 +195,9 @@ fixed in the plan. The rows continue the numbering of the review of the plan.
 
 The same review recomputed the grade's cycle latencies and throughput, the stage
 budget, the port budgets, the crossing bound, the shift budgets, the reset
-lengths, input hold and the static drop, and found them to hold.
+lengths, input hold and the static drop, and found them to hold. The drop
+estimate scaled with total power, which closure showed it does not. The figure
+still holds at 2.25% (run record "ASAP7 1.2 GHz grade: closure and release 1.2").
 
 
 Budgets that hold

@@ -864,8 +864,11 @@ SLVT
 SLVT may make up at most 35% of the grade's cells. The grade uses LVT registers
 and builds its clock tree from LVT buffers, and no register, clock gate or clock
 buffer is SLVT. SLVT goes only into combinational cells of the critical cones,
-where synthesis or repair picks it. After routing, a Vt recovery pass returns
-SLVT cells with slack to spare to LVT or RVT.
+where synthesis or repair picks it. After the last repair on the routed
+design, a Vt recovery stage returns each SLVT logic cell to its LVT twin where
+the slow corner's setup slack through it stays at 10 ps or more, the margin that
+repair keeps after the tree and at global route. The twins share footprint and
+pins, so the routing stays.
 
 This rule is stricter than the 1.06 GHz build's. There synthesis chose RVT for
 4,661 of the 4,786 registers and the clock tree was built from RVT buffers, and
@@ -885,7 +888,8 @@ Outline
 
 The grade has an outline of its own, sized as in section Floorplan. It is a 2:1
 rectangle with its long side south, set for a starting utilization of 58% from
-the grade's own synthesized and scan-swapped netlist. Synthesis at the shorter
+the grade's own synthesized and scan-swapped netlist, and the die is held to
+6,680 um² at most. Synthesis at the shorter
 period with SLVT is expected to give a netlist a fifth or more larger, which
 would start near 70% in the 1.06 GHz outline and lose timing in legalization.
 
@@ -899,8 +903,7 @@ The trial synthesis grew by much less than that: 21,669 cells and 3,294 um² of
 cells, 0.9% and 0.1% more than release 1.1 at 943 ps. The grade's die is
 115.56 x 57.78 um (6,677 um²) at 57.8% starting utilization, 0.9% larger than
 the 1.06 GHz build's (run record "ASAP7 1.2 GHz grade: trial synthesis and
-outline"). The die area joins the grade's limits as a goal after the first full
-pass.
+outline").
 
 Clock tree and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -913,18 +916,32 @@ typical corner.
 
 SLVT gates shorten the paths at the fast corner as well, so repair adds more
 hold buffers than in the 1.06 GHz build. The flow keeps the hold margin of the
-1.06 GHz build.
+1.06 GHz build (8 ps). Flat timing at the chip reads hold inside a block 4 to
+6 ps worse than the block alone, so the grade keeps at least 6 ps at sign-off.
+
+The port budgets count from the clock arrival at the register nearest the mean,
+and sign-off picks that register in a session of each corner. The grade's flow
+holds both corners at once, so it sets the late budgets against the slow
+corner's register and the early budgets against the fast corner's, picked once
+the parasitics of each stage are in. Its fast-corner hold then agrees with
+sign-off's within 1 ps at the worst endpoints (run record "ASAP7 1.2 GHz grade:
+closure and release 1.2").
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock, and SLVT adds leakage. From 14.7 mW on the
-workload at 1.06 GHz we expect about 17 to 19 mW. The static drop scales with
-the power, from 2.29% to about 2.7% at 17 mW and about 3.0% at 19 mW, against
-the limit of 3% per rail. If the first routed run gives more than about 2.8%,
-the M9 strap pitch is tightened in the grade's own grid settings. The measured
-power and drop are recorded in the run record "ASAP7 1.2 GHz grade: first full
-pass".
+workload at 1.06 GHz we expected about 17 to 19 mW, and a static drop that
+scales with the power to about 2.7% at 17 mW. Neither held. The grade draws
+16.1 mW, and after Vt recovery its leakage (0.026 mW at the typical corner) is
+below the 1.06 GHz build's (0.028 mW). Its drop is 2.25%. The drop does not follow the total power. Each rail is fed
+only where it crosses an M9 strap, and the worst point lies on the rail along
+the top of the tap input band, whose row of clock leaf buffers draws about 1% of
+the block's current between two straps. The drop follows that current, which
+the tree's buffer sizes and places set. The grade keeps the 1.06 GHz build's
+grid, and a tighter M9 pitch is taken up only if a run gives more than about
+2.8%. The analysis is in the run record "ASAP7 1.2 GHz grade: closure and
+release 1.2".
 
 
 Verification

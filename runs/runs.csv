@@ -56,3 +56,9 @@ release_check_1_2,8576256,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS
 release_check_1_2,8576256,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_1's
 release_check_1_2,8576256,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); ECO placed-design check and timing correlation on the final layout pass
 release_check_1_2,8576256,wmv_asap7_1200,signoff,0.0413,0,0.0040,,0,4180,make signoff-grade in the same checkout: SIGNOFF PASS (27 checks); final DEF and netlist equal to grade_1200_first_pass's
+grade_1200_closure,f0d9a36,wmv_asap7_1200,cts,0.0417,0,0.0078,,,4141,port budgets against each corner's reference register picked with wires
+grade_1200_closure,f0d9a36,wmv_asap7_1200,global_route,0.0378,0,0.0080,1262 over reduced capacity; 0 edges short,,4216,
+grade_1200_closure,f0d9a36,wmv_asap7_1200,route,0.0388,0,0.0060,,0,4216,fast hold under the 8 ps margin before the ECO stage
+grade_1200_closure,f0d9a36,wmv_asap7_1200,eco,0.0388,0,0.0080,,0,4243,ECO repair: 447 cells changed; tap paths +9.1 ps
+grade_1200_closure,f0d9a36,wmv_asap7_1200,recover,0.0100,0,0.0080,,0,4243,Vt recovery: SLVT 2900 to 276; leakage TT 40.1 to 24.1 uW; SS 320 to 230 uW
+grade_1200_closure,f0d9a36,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,whole sign-off without --record: 27 passed; record failed on the first pass's figures; hold gap to the flow -0.9..0 ps; drop 2.25%; 16.1 mW
