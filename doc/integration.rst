@@ -343,6 +343,153 @@ both were rebuilt in run ``release_1_1`` (commit 1e92f7d):
 * The integration SDC's budgets move by at most 0.2 ps on ASAP7 and 3 ps on IHP,
   with the mean clock arrival at the port registers.
 
+
+ASAP7 1.2 GHz grade
+-------------------
+
+The grade (level ``wmv_asap7_1200``) is release 1.1 hardened again on ASAP7 for
+chips whose warp engine runs ``clk`` at 1.2 GHz. It has the pins, pin order, pin
+layers, registers and latencies in cycles of the 1.06 GHz build, and takes the
+same place beside the engine. ``make views LEVEL=wmv_asap7_1200`` and ``make
+views-check`` build and check its views as for the other levels, and ``make
+signoff`` runs both. The LEF, the Liberty views and the integration SDC are
+committed under ``views/wmv_asap7_1200`` and
+``constraints/integration/wmv_asap7_1200``, and sign-off holds them to the
+copies that it rebuilds.
+
+The figures in this section come from the release 1.2 run of ``make signoff``
+(run ``release_1_2``), and the clock arrivals and view checks from its ``make
+views`` and ``make views-check`` on the grade. The 1.06 GHz build's figures are
+those of the sections above.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Only ``clk`` is shorter. The port budgets stay in absolute time, because neither
+the engine's launch nor the wire to the safety manager gets shorter with the
+clock, and ``cfg_clk`` and the shift clocks keep their periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - ASAP7 1.06 GHz
+     - ASAP7 1.2 GHz grade
+   * - ``clk`` period in ``func``
+     - 943 ps
+     - 833 ps
+   * - Crossings and reset pins, maximum delay
+     - 943 ps
+     - 833 ps
+   * - ``cfg_clk`` in ``func``, both clocks in ``shift``
+     - 4 ns, 10 ns
+     - 4 ns, 10 ns
+   * - Bus inputs, ``freeze`` and ``fault``, register port
+     - 377 ps, 471 ps, 1.8 ns
+     - 377 ps, 471 ps, 1.8 ns
+   * - Scan ports in ``shift``, driver and load
+     - 4 ns, BUFx4_ASAP7_75t_R, 5 fF
+     - 4 ns, BUFx4_ASAP7_75t_R, 5 fF
+   * - Port registers from the mean clock arrival
+     - 47 ps
+     - 41.6 ps
+   * - Tap and record to ``freeze`` and ``fault``
+     - 9.4 ns, 7.5 ns
+     - 8.3 ns, 6.7 ns
+   * - Minimum reset length, functional clocks
+     - 19.8 ns
+     - 19.3 ns
+
+The grade's port registers stay within 15.9 ps of their mean clock arrival. Its
+clock tree is built from LVT buffers, so the clock reaches them earlier than in
+the 1.06 GHz build. The integration SDC carries these arrivals in its port
+delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Clock arrival at the reference port register
+     - ASAP7 1.06 GHz
+     - ASAP7 1.2 GHz grade
+   * - ``clk``, slow corner, late
+     - 250.7 ps
+     - 188.4 ps
+   * - ``clk``, fast corner, early
+     - 115.5 ps
+     - 92.5 ps
+   * - ``cfg_clk``, slow corner, late
+     - 103.0 ps
+     - 77.9 ps
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade has an outline of its own, sized for 58% starting utilization from
+its own synthesized netlist. It is 0.9% larger than the 1.06 GHz build's, so the
+south pins stand slightly further apart. The pin layers, the scan pins on the
+west edge and the supply straps are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - ASAP7 1.06 GHz
+     - ASAP7 1.2 GHz grade
+   * - Die
+     - 115.02 x 57.51 um
+     - 115.56 x 57.78 um
+   * - Placed cells (fill and taps left out)
+     - 27,846
+     - 27,939
+   * - South pin pitch
+     - 0.1159 um
+     - 0.1164 um
+   * - Supply pins (VDD, VSS)
+     - 8 + 8 straps on M9
+     - 8 + 8 straps on M9
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grade dissipates 16.1 mW on the workload at the typical corner, against
+14.7 mW for the 1.06 GHz build. Leakage is 0.026 mW of it, after Vt recovery
+left 276 SLVT cells. The worst rail drops 2.25% inside the block, against 2.29%
+in the 1.06 GHz build and a limit of 3% per rail, so the grade keeps that
+build's grid and the chip's drop budget can be planned as for it. The worst
+point lies on the VSS rail along the top of the tap input band, as in the
+1.06 GHz build.
+
+Hold allowance
+~~~~~~~~~~~~~~
+
+Hold at the fast corner passes by 7.4 ps at sign-off, beyond the hold
+uncertainty of 8 ps, where the 1.06 GHz build has 7.1 ps. The worst hold paths
+end at lane scan inputs, and the paths from the bus inputs keep about 9 ps. The
+flow repairs hold against the same port budgets as sign-off at each corner, so
+this allowance covers the 4 to 6 ps by which flat timing at the chip reads hold
+inside a block worse than the block alone.
+
+What differs in the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's views are made by the same scripts and checks as those of
+``wmv_asap7``, with the same units (ps and fF), supply layer (M9) and check
+tolerance (2 ps).
+
+* The LEF has the grade's outline and pin places. Pin names, layers and order,
+  the supply straps and the obstructions are those of ``wmv_asap7``.
+* The Liberty views have the same pins and arcs, in libraries named
+  ``wmv_asap7_1200_slow`` and ``wmv_asap7_1200_fast``. They agree with the
+  routed design's own timing within 1.07 ps at both corners.
+* The integration SDC sets ``clk`` to 833 ps and bounds the crossings and reset
+  pins to 833 ps. Its port delays hold the grade's clock arrivals, so the bus
+  inputs get 565.4 ps for ``-max`` and 92.5 ps for ``-min`` (627.7 ps and
+  115.5 ps on ``wmv_asap7``). Its port slack agrees with sign-off's within
+  0.42 ps.
+
 Known limits
 ------------
 

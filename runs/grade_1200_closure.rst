@@ -152,6 +152,33 @@ both corners, and the integration SDC with sign-off's within 0.42 ps (tolerance 
 caught all 19 spoilt copies. The LEF, Liberty and integration SDC are committed and listed under ``[[rebuilt]]``.
 ``make unit-picture`` drew ``doc/images/wmv_asap7_1200_units.png``.
 
+Release 1.2
+-----------
+
+``make signoff`` ran on a clean checkout of commit 5d1a13d beside the locked limits, with an empty build folder
+(run ``release_1_2``, 138 minutes, exit 0). It built release 1.0's two layouts, release 1.1's ECO on each and the
+grade, and for each of the five configurations the views and their checks, ``signoff run --record``, the
+equivalence proof of the final netlist and the project's scripts.
+
+==================  =======================  ==========================================================
+Configuration       Sign-off                 Layout
+==================  =======================  ==========================================================
+wmv_asap7           SIGNOFF PASS, 28 checks  final DEF and netlist equal to run ``release_1_1``'s
+wmv_asap7_eco       SIGNOFF PASS, 29 checks  final DEF and netlist equal to run ``release_1_1``'s
+wmv_ihp             SIGNOFF PASS, 29 checks  final DEF and netlist equal to run ``release_1_1``'s
+wmv_ihp_eco         SIGNOFF PASS, 30 checks  final DEF and netlist equal to run ``release_1_1``'s
+wmv_asap7_1200      SIGNOFF PASS, 28 checks  final DEF and netlist equal to run ``grade_1200_closure``'s
+==================  =======================  ==========================================================
+
+The grade's checks now include ``rebuilt`` (LEF, both Liberty views and both integration SDCs equal to the
+committed ones) and the die-area goal (6,677.1 um² against 6,680). Its figures equal those of run
+``grade_1200_closure`` above. Its project scripts passed: the equivalence proof of the final netlist through the
+globally placed netlist (87 clones), the placed-design check on the placed and final DEFs (SLVT 7.5% and 1.0%,
+final utilization 66.9% reported), the scan flush through all eight chains, the four-state reset on the RTL, the
+synthesized and the final netlist, the views checks and the timing correlation (setup gap +3.1 to +6.5 ps at SS,
+hold gap -0.9 to 0.0 ps at FF). ``signoff run --release`` then ran on the grade in the same checkout:
+``SIGNOFF PASS wmv_asap7_1200: 29 passed``, the recorded figures compared (``record`` 18 of 18).
+
 What failed or went unchecked
 -----------------------------
 
@@ -160,6 +187,8 @@ What failed or went unchecked
   runs in OpenSTA, drops ``reference_corners``.
 * The views' SDC check catches a lost grade in its setup items only (110 ps apart); hold does not depend on the
   period.
+* The recovery stage's closing check (setup after the swaps not below the floor) was not seen to fail on a bad
+  input.
 * Setup after recovery rests near the 10 ps floor on many paths. Sign-off's gap to the flow was +3.1 to +6.5 ps at
   the 20 worst endpoints, so a flow change that costs more than about 10 ps of setup needs a recovery margin set
   again.

@@ -62,3 +62,8 @@ grade_1200_closure,f0d9a36,wmv_asap7_1200,route,0.0388,0,0.0060,,0,4216,fast hol
 grade_1200_closure,f0d9a36,wmv_asap7_1200,eco,0.0388,0,0.0080,,0,4243,ECO repair: 447 cells changed; tap paths +9.1 ps
 grade_1200_closure,f0d9a36,wmv_asap7_1200,recover,0.0100,0,0.0080,,0,4243,Vt recovery: SLVT 2900 to 276; leakage TT 40.1 to 24.1 uW; SS 320 to 230 uW
 grade_1200_closure,f0d9a36,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,whole sign-off without --record: 27 passed; record failed on the first pass's figures; hold gap to the flow -0.9..0 ps; drop 2.25%; 16.1 mW
+release_1_2,5d1a13d,wmv_asap7,signoff,0.0507,0,0.0071,,0,,make signoff on a clean checkout (138 min): SIGNOFF PASS (28 checks with lock); final DEF and netlist equal to release_1_1's
+release_1_2,5d1a13d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_1's
+release_1_2,5d1a13d,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_1's
+release_1_2,5d1a13d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); final DEF and netlist equal to release_1_1's
+release_1_2,5d1a13d,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); final DEF and netlist equal to grade_1200_closure's; views checks; project scripts pass

@@ -18,19 +18,19 @@ wmv_asap7,wire_length_um,208548
 wmv_asap7_1200,bench_checks_per_kcycle,2000
 wmv_asap7_1200,bench_record_to_freeze_cycles,8
 wmv_asap7_1200,bench_tap_to_freeze_cycles,10
-wmv_asap7_1200,cell_area_um2,4180.48
+wmv_asap7_1200,cell_area_um2,4218.52
 wmv_asap7_1200,core_area_um2,6307.31
 wmv_asap7_1200,die_area_um2,6677.06
 wmv_asap7_1200,excepted_endpoints,1232
 wmv_asap7_1200,exceptions,7
-wmv_asap7_1200,hold_slack_ns,0.004041
+wmv_asap7_1200,hold_slack_ns,0.007358
 wmv_asap7_1200,max_delays_ns,0.833
 wmv_asap7_1200,period_ns,0.833
-wmv_asap7_1200,power_mw,15.9109
-wmv_asap7_1200,setup_slack_ns,0.041349
+wmv_asap7_1200,power_mw,16.1389
+wmv_asap7_1200,setup_slack_ns,0.013632
 wmv_asap7_1200,synth_cells,21669
 wmv_asap7_1200,timed_endpoints,24569
-wmv_asap7_1200,wire_length_um,197336
+wmv_asap7_1200,wire_length_um,204046
 wmv_asap7_eco,bench_checks_per_kcycle,2000
 wmv_asap7_eco,bench_record_to_freeze_cycles,8
 wmv_asap7_eco,bench_tap_to_freeze_cycles,10
