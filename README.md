@@ -19,41 +19,45 @@ applies to a copy under `build/eco/src`, and its layout is a scripted ECO stage 
 
 ![wmv_ihp ECO](doc/images/wmv_ihp_eco.png)
 
-A faster grade of the ASAP7 build, level `wmv_asap7_1200`, implements release 1.1 with `clk` at 0.833 ns
-(1.2 GHz) for SoCs whose warp engine runs at that clock (specification, section "ASAP7 1.2 GHz grade"). It has its
-own outline, LVT registers and an LVT clock tree, and SLVT in logic cells only. It is not released yet.
+Release 1.2 adds a faster grade of the ASAP7 build, level `wmv_asap7_1200`, which implements release 1.1 with
+`clk` at 0.833 ns (1.2 GHz) for SoCs whose warp engine runs at that clock (specification, section "ASAP7 1.2 GHz
+grade"). It has its own outline, LVT registers and an LVT clock tree, SLVT in logic cells only, and a Vt recovery
+stage that returns SLVT cells with slack to LVT.
 
 ![wmv_asap7_1200 routed](doc/images/wmv_asap7_1200_route.png)
 
 ## Status
 
-Release 1.1 and release 1.0 are signed off from one command. `make signoff` on a clean checkout of commit
-1e92f7d (run `release_1_1`, 123 minutes), with an empty build folder, built release 1.0's two layouts from the RTL,
-then the ECO of each level on them, and for each of the four configurations built and checked the hand-off views, ran
-`signoff run --record` and the project's own scripts. All four runs ended in SIGNOFF PASS (`wmv_asap7`,
-`wmv_asap7_eco`, `wmv_ihp`, `wmv_ihp_eco`), and every script passed: the equivalence proofs of the final netlists
-(release 1.1's against the patched RTL), the placed-design check (release 1.0), the scan flush through all eight
-chains, the four-state reset simulation, the views checks and the timing correlation (release 1.0).
-`signoff run --release` then passed on `wmv_asap7_eco` (30 checks) and `wmv_ihp_eco` (31 checks), run in the work
-tree, whose code, configurations and views are those of 1e92f7d (later commits change documents and records only)
-and whose ECO netlists and DEFs have the same checksums as the clean run's. Release 1.0's own `--release` runs are
-those of run `release_1_0`; its layouts and figures did not change.
-The ECO's frozen check passed on both levels: no released cell moved or changed size, and ports, pins, pin order,
-outline and clock tree are those of release 1.0. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in
-`runs/signoff.csv`, and the records in `runs/` (records "Release 1.1: functional ECO on the released layouts",
-"Metal fill in IHP timing" and "Closure from one command").
+Release 1.2 is commit 5d1a13d. `make signoff` on a clean checkout of it (run `release_1_2`, 138 minutes, empty
+build folder, checkout beside the locked limits) built all five configurations from the RTL: release 1.0's two
+layouts, release 1.1's ECO on each, and the grade. For each it built and checked the hand-off views, ran `signoff
+run --record` and the project's own scripts. All five ended in SIGNOFF PASS with the lock
+included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29, `wmv_ihp` 29, `wmv_ihp_eco` 30, `wmv_asap7_1200` 28), and
+every script passed: the equivalence proofs of the final netlists (release 1.1's and the grade's against the
+patched RTL), the placed-design checks of the placed and final layouts, the scan flush through all eight chains,
+the four-state reset simulation, the views checks and the timing correlation. `signoff run --release` then passed
+on the grade in the same checkout (29 checks, its recorded figures compared). Later commits add documents, records
+and the drop analysis script `flow/scripts/power_regions.py`, which no make target runs.
 
-With the grade added, the released configurations were built and signed off again: `make signoff` on a clean
-checkout of commit 8576256 (run `release_check_1_2`, 105 minutes, empty build folder, checkout beside the locked
-limits) ended in SIGNOFF PASS on all four, lock included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29, `wmv_ihp` 29,
-`wmv_ihp_eco` 30), with every project script passing. That run now also gave both ECO layouts the placed-design
-check on their final DEFs and the timing correlation, and every level the check of its final DEF. Its four final
-DEFs and netlists are byte for byte those of run `release_1_1`, and its GDS files differ only in their dates, so the
-recorded figures did not change. `make signoff-grade` in the same checkout then rebuilt the grade, whose final DEF
-and netlist equal those of run `grade_1200_first_pass`, and passed again (27 checks, project scripts passing).
+Release 1.0 and 1.1 did not change. In run `release_1_2` their four final DEFs and netlists are byte for byte
+those of run `release_1_1` (commit 1e92f7d), whose `--release` runs stand for them, and their recorded figures are
+unchanged. The grade's closure is in the record "ASAP7 1.2 GHz grade: closure and release 1.2": its port budgets
+now count from each corner's own reference register in the flow, as sign-off times them, which took its signed-off
+hold from +4.0 to +7.4 ps, and Vt recovery took its SLVT cells from 2,900 to 276 and its leakage at the typical
+corner by 40%. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in `runs/signoff.csv`, and the records in
+`runs/`.
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
+* The grade's setup rests near the Vt recovery's 10 ps floor in the flow on many paths (+13.6 ps at sign-off).
+  A flow change that costs more setup needs that margin set again.
+* The grade's per-corner reference reads the clock arrivals through the layout tool's branch of sign-off's SDC
+  helper; the block SDC refuses it elsewhere. Release 1.0 and 1.1 were built with one reference register picked
+  before wires: on ASAP7 that read their tap paths' hold 2.7 ps pessimistic, on IHP 3.8 ps optimistic, under a
+  tenth of the 50 ps hold uncertainty. Their layouts are frozen.
+* The grade's views check catches a lost grade in setup only, since hold does not depend on the period.
+* The Vt recovery stage's closing check (setup after the swaps not below its floor) was not seen to fail on a bad
+  input.
 * One mutant survives on IHP, in release 1.0 and 1.1: the clock of the FREEZE_LIMIT register group inverted at its
   clock gate. That register only feeds reads, and a read cannot start before the written value has settled, so no
   test at the ports can tell it apart (specification, section Verification).
@@ -71,80 +75,52 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
   now the worst setup path (+36.2 ps against +50.7 ps in release 1.0).
 * The record input registers sit with the record intake, not in the band of input registers along the south edge
   that the floorplan plan describes (specification, section Placement).
+* The plan expected the grade to grow by a fifth, to need about 40% SLVT and to drop more with more power; it grew
+  by 0.9%, needed 10.7% SLVT before recovery, and its drop follows one row of clock leaf buffers rather than the
+  total power. The plan also took the 1.06 GHz build's registers and clock buffers to be LVT, but its synthesis
+  chose RVT for most of them and repair moved some into SLVT (specification, section "ASAP7 1.2 GHz grade").
 * ASAP7 synthesizes to 47% of the plan's 46,000-cell estimate, so the planned size was corrected to the measured one
   at RTL freeze, as the plan's own rule for two lanes asks.
 * The ECO finds its changed registers by random simulation of the two synthesized netlists, not by a proof; the
   equivalence proofs of the final netlists against the patched RTL then cover the result.
 
-## Grade wmv_asap7_1200
-
-The grade has reached its first full pass. Synthesis at 0.833 ns gave 21,669 cells with 12.8% SLVT, and the
-grade's own outline is 115.56 x 57.78 um (6,677 um2, 57.8% starting utilization). The first placement met the
-period (+23.8 ps at SS with 7.5% SLVT), so no fix was needed before the clock tree. `make layout` at commit
-7ba73e3 and a whole `signoff run --record` on it (run `grade_1200_first_pass`, configuration of commit 68dc941)
-ended in SIGNOFF PASS with 27 checks, both modes included, and the project's checks passed: the equivalence proof
-of the final netlist against the patched RTL, the scan flush, the four-state reset, the placed-design check on the
-placed and final DEFs, and the timing correlation. The records are "ASAP7 1.2 GHz grade: trial synthesis and
-outline", "ASAP7 1.2 GHz grade: placement" and "ASAP7 1.2 GHz grade: first full pass" in `runs/`, the excerpt is
-`runs/signoff_wmv_asap7_1200.txt`.
-
-| target (grade) | result | source |
-|---|---|---|
-| clk 1.2 GHz, setup at SS, 5% OCV, 28 ps uncertainty | +41.3 ps | sign-off slack |
-| hold at the fast corner, 8 ps uncertainty | +4.0 ps | sign-off slack |
-| shift mode 100 MHz, setup and hold | +171.8 ps, +4.0 ps | sign-off slack |
-| func port registers within 41.6 ps of the mean clock arrival | 14.7 ps | sign-off clocks |
-| clock-pin slew at typical, 60 ps | 40.7 ps | sign-off clocks |
-| SLVT at most 35% of the cells | 10.7% (2,949 of 27,489) | placed-design check, final DEF |
-| static IR drop 3% per rail | 2.23% | sign-off ir |
-| latencies 10 and 8 cycles, 2000 checks per 1000 cycles | 10, 8, 2000 | bench on RTL and netlists |
-| power on the workload | 15.9 mW | sign-off power (typical corner) |
-| coverage, mutants | 99.7% / 99.1%, 100% / 100% | sign-off coverage, mutants |
-| DRC, LVS, router | clean | sign-off |
-
-Still open for the grade, for its closure and release 1.2:
-
-* Hold at the fast corner reads 6 ps worse at sign-off than in the flow on the tap input registers, because
-  sign-off sets their budget against a reference register of its own at each corner; the flow's 8 ps margin is
-  mostly taken by it.
-* No Vt recovery pass has run, the die-area goal is not yet in the grade's limits, and the grade has no hand-off
-  views.
-* The grade was expected to grow by a fifth and to need about 40% SLVT on its critical paths; it grew by 0.9%
-  and uses 10.7% SLVT. The plan also took the 1.06 GHz build's registers and clock buffers to be LVT, but its
-  synthesis chose RVT for most of them and repair moved some into SLVT; the grade keeps them out of SLVT and makes
-  them LVT (specification, section ASAP7 1.2 GHz grade).
+![wmv_asap7_1200 by unit](doc/images/wmv_asap7_1200_units.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 1e92f7d (run
-`release_1_1`). Release 1.0's figures there equal those of its own release run (`release_1_0`, commit 377b781).
+Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 5d1a13d (run
+`release_1_2`). Release 1.0's and 1.1's figures there equal those of run `release_1_1` (commit 1e92f7d), and
+release 1.0's those of its own release run (`release_1_0`, commit 377b781). The grade's targets differ where the
+first column gives a third value.
 
-| target (ASAP7 / IHP) | ASAP7 1.0 | ASAP7 1.1 | IHP 1.0 | IHP 1.1 | source |
-|---|---|---|---|---|---|
-| clk 1.06 GHz / 175 MHz, setup at SS / slow, 5% OCV, 28 / 170 ps uncertainty | +50.7 ps | +36.2 ps | +0.203 ns | +0.318 ns | sign-off slack |
-| hold at the fast corner, 8 / 50 ps uncertainty | +7.1 ps | +7.1 ps | +0.053 ns | +0.096 ns | sign-off slack |
-| shift mode 100 / 25 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | sign-off slack |
-| func port registers within 47 / 300 ps of the mean clock arrival | 14 ps | 14 ps | 61 ps | 62 ps | sign-off clocks |
-| shift port registers (all) within 500 / 800 ps | 22 ps | 22 ps | 268 ps | 272 ps | sign-off clocks |
-| clock-pin slew at typical, 60 / 150 ps | 36.6 ps | 36.5 ps | 64.7 ps | 64.7 ps | sign-off clocks |
-| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | bench on RTL and netlists |
-| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | bench on RTL and netlists |
-| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | bench workload |
-| static IR drop 3% / 2% per rail | 2.29% | 2.26% | 0.35% | 0.34% | sign-off ir |
-| outline at most 6,620 / 1,000,000 um2 | 6,614.8 um2 | 6,614.8 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
-| placed cells (taps and fill aside) | 27,846 | 27,893 | 39,331 | 39,942 | placement, ECO report |
-| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | sign-off |
-| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 | 21,482 | 21,457 | 30,905 | 30,842 | sign-off size |
-| power on the workload | 14.7 mW | 14.5 mW | 70.7 mW | 70.5 mW | sign-off power (typical corner) |
-| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
-| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | 910, 299, 0, 0 | sign-off frozen |
-| ECO: nets rerouted | n/a | 1,255 | n/a | 2,565 | sign-off frozen |
+| target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | source |
+|---|---|---|---|---|---|---|
+| clk 1.06 GHz / 175 MHz / 1.2 GHz, setup at SS / slow, 5% OCV, 28 / 170 / 28 ps uncertainty | +50.7 ps | +36.2 ps | +13.6 ps | +0.203 ns | +0.318 ns | sign-off slack |
+| hold at the fast corner, 8 / 50 / 8 ps uncertainty | +7.1 ps | +7.1 ps | +7.4 ps | +0.053 ns | +0.096 ns | sign-off slack |
+| shift mode 100 / 25 / 100 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +96.6 ps, +7.4 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | sign-off slack |
+| func port registers within 47 / 300 / 41.6 ps of the mean clock arrival | 14 ps | 14 ps | 15.9 ps | 61 ps | 62 ps | sign-off clocks |
+| shift port registers (all) within 500 / 800 / 500 ps | 22 ps | 22 ps | 17.5 ps | 268 ps | 272 ps | sign-off clocks |
+| clock-pin slew at typical, 60 / 150 / 60 ps | 36.6 ps | 36.5 ps | 40.5 ps | 64.7 ps | 64.7 ps | sign-off clocks |
+| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | 10 | bench on RTL and netlists |
+| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | 8 | bench on RTL and netlists |
+| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | 2000 | bench workload |
+| static IR drop 3% / 2% / 3% per rail | 2.29% | 2.26% | 2.25% | 0.35% | 0.34% | sign-off ir |
+| outline at most 6,620 / 1,000,000 / 6,680 um2 | 6,614.8 um2 | 6,614.8 um2 | 6,677.1 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
+| SLVT at most 35% of the cells (ASAP7) | 1,471 (5.3%) | 1,471 (5.3%) | 276 (1.0%) | n/a | n/a | placed-design check, final DEF |
+| placed cells (taps and fill aside) | 27,846 | 27,893 | 27,939 | 39,331 | 39,942 | placement, ECO report |
+| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | clean | sign-off |
+| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 / 43,000 | 21,482 | 21,457 | 21,660 | 30,905 | 30,842 | sign-off size |
+| power on the workload | 14.7 mW | 14.5 mW | 16.1 mW | 70.7 mW | 70.5 mW | sign-off power (typical corner) |
+| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
+| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | n/a | 910, 299, 0, 0 | sign-off frozen |
+| ECO: nets rerouted | n/a | 1,255 | n/a | n/a | 2,565 | sign-off frozen |
 
 Release 1.1's ECO targets are goals in its sign-off configurations, set before the run: no released cell moved or
 resized, cells added at most 300 / 1,100, removed at most 251 / 365, nets rerouted at most 1,400 / 3,700. The IHP
 1.1 figures include the repair that takes the metal fill into its margins (545 buffers). The starting utilization
-(58.2% / 58.1%) and the ASAP7 SLVT count (1,183 cells) are release 1.0's, since the ECO added no SLVT cell.
+(58.2% / 58.1%) is release 1.0's, and the ECO added no SLVT cell. The
+grade starts at 57.8% utilization in its own outline, and its die-area goal is the locked limit of its configuration.
 
 ## Building and testing
 
@@ -156,21 +132,22 @@ It runs the model's unit test on release 1.0's and 1.1's model and its selftest 
 design, bench, coverage and mutants checks for both levels, the lock, design and bench checks of both ECO levels
 and of the grade on the patched copy of the sources, and for both levels and the grade synthesis, the layout flow
 through global placement, the floorplan and scan check of the placed design, the equivalence proof of the globally
-placed netlist against the RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit 32548b2
-it passed 22 steps of 22 in 11 minutes on this machine, with the levels and the grade side by side on four
-threads each.
+placed netlist against the RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit 5d1a13d
+(`.ci/run` with an empty HOME) it passed 22 steps of 22 in 14 minutes on this machine, with the levels and the
+grade side by side on four threads each.
 
 | command | what it does |
 |---|---|
 | `make synth LEVEL=wmv_asap7` | synthesis into `build/LEVEL/synth` |
 | `make place LEVEL=..` | floorplan, scan swap, global placement, scan stitching, register cloning, detailed placement |
-| `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage and the GDS, into `build/LEVEL/final` |
-| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0 also the timing correlation) |
+| `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage, the grade's Vt recovery (`make recover`) and the GDS, into `build/LEVEL/final` |
+| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level and for the grade the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0 and the grade also the timing correlation) |
 | `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
 | `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's, from a sign-off run of the same final DEF |
 | `make check-place`, `make check-final`, `make scan-flush`, `make reset-x` | the project's checks of the placed and the final design, the scan flush and the four-state reset simulation |
 | `make unit-slack LEVEL=.. [SLACK_STAGE=gp]` | the worst setup slack of each unit and the SLVT share of a placed stage |
-| `make signoff-grade` | the grade `wmv_asap7_1200` from the patched RTL to its sign-off run and the project's checks (no views yet) |
+| `make signoff-grade` | the grade `wmv_asap7_1200` alone, from the patched RTL to its views, sign-off run and the project's checks |
+| `make port-reference LEVEL=..` | a final layout's port paths timed with the budgets' reference register as the flow picked it before wires and as sign-off picks it at each corner |
 | `make model-test`, `make model-test-selftest` | the model's unit test on release 1.0's and 1.1's model, and on broken copies |
 | `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
 | `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
@@ -198,7 +175,7 @@ runs the testbench.
 | `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset, the model's unit test |
 | `signoff/`, `designs/` | the sign-off configuration of each level, of its ECO and of the grade, and the specification's locked limits |
 | `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO |
-| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
+| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level and of the grade, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
 | `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
 | `doc/` | specification, interface, design review and integration notes |
 | `tools/` | everything that names the team's tools |
