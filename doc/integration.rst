@@ -467,10 +467,11 @@ Hold allowance
 
 Hold at the fast corner passes by 7.4 ps at sign-off, beyond the hold
 uncertainty of 8 ps, where the 1.06 GHz build has 7.1 ps. The worst hold paths
-end at lane scan inputs, and the paths from the bus inputs keep about 9 ps. The
-flow repairs hold against the same port budgets as sign-off at each corner, so
-this allowance covers the 4 to 6 ps by which flat timing at the chip reads hold
-inside a block worse than the block alone.
+end at lane registers, most of them at their scan inputs, and the layout flow
+reads about 9 ps on the paths from the bus inputs. The flow repairs hold
+against the same port budgets as sign-off at each corner, so this allowance
+covers the 4 to 6 ps by which flat timing at the chip reads hold inside a block
+worse than the block alone.
 
 What differs in the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~

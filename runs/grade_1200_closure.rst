@@ -27,21 +27,23 @@ are unchanged. On the closed layout the flow and the views pick the same registe
 ``g_lane[0].u_lane.src_t2[37]`` at SS and ``g_lane[1].u_lane.src_t3[45]`` at FF.
 
 The flow's repair on the extracted wires (8 ps margin) then held every endpoint at +8 ps or more against these
-budgets, and the tap paths ended at +9.1 ps. The worst hold endpoints at sign-off are now lane scan inputs.
+budgets, and the tap paths ended at +9.1 ps. The worst hold endpoints at sign-off are now lane registers, most
+of them at their scan inputs.
 
 =====================================================  ========================  ========================
 Fast-corner hold                                       First pass                Closed
 =====================================================  ========================  ========================
 Flow, final                                            +8.0 ps                   +8.0 ps
 Sign-off, func FF                                      +4.0 ps                   +7.4 ps
-Worst endpoints at sign-off                            tap input registers       lane scan inputs
+Worst endpoints at sign-off                            tap input registers       lane registers
 Flow against sign-off, 20 worst endpoints              -6.3 to -5.9 ps           -0.9 to 0.0 ps
 Tap paths, flow with the old and the new reference     +10.2 and +4.4 ps         +14.6 and +9.1 ps
 =====================================================  ========================  ========================
 
 The last row comes from ``make port-reference``, which times a final layout's port paths with the reference as
-the flow used to pick it and as sign-off picks it. On the released layouts (run ``release_check_1_2``'s final
-databases), which stay frozen, the old pick was 2.7 ps pessimistic on ASAP7 and 3.8 ps optimistic on IHP:
+the flow used to pick it and as sign-off picks it. On the released layouts, which stay frozen (final databases
+whose DEFs equal run ``release_1_2``'s), the old pick was 2.7 ps pessimistic on ASAP7 and 3.8 ps optimistic on
+IHP:
 
 ==============  ===================================  ===================================
 Level           Tap paths, fast hold, old pick       Same, each corner's pick with wires
