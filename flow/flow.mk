@@ -17,6 +17,7 @@ LOG_DIR := $(LEVEL_DIR)/logs
 STRAP_LAYERS_wmv_asap7 := M8 M9 V8
 STRAP_LAYERS_wmv_asap7_1200 := M8 M9 V8
 STRAP_LAYERS_wmv_ihp := TopMetal1 TopMetal2 TopVia1 TopVia2
+STRAP_LAYERS_wmv_ihp_spares := TopMetal1 TopMetal2 TopVia1 TopVia2
 NETLIST ?= $(LEVEL_DIR)/synth/wmv.v
 FLOW_SDC ?= constraints/wmv.sdc
 
@@ -46,7 +47,7 @@ $(PLACE_DIR)/floorplan.md5: $(NETLIST) FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),$(LEVEL))
 
 $(PLACE_DIR)/gp.md5: $(PLACE_DIR)/floorplan.odb FORCE
-	$(call write_stamp,$(PLACE_DIR)/floorplan.def $(PLACE_INPUTS) flow/scripts/global_place.tcl,$(LEVEL))
+	$(call write_stamp,$(PLACE_DIR)/floorplan.def $(PLACE_INPUTS) flow/scripts/global_place.tcl flow/scripts/spares.tcl,$(LEVEL))
 
 $(PLACE_DIR)/clone.md5: $(PLACE_DIR)/gp.odb FORCE
 	$(call write_stamp,$(PLACE_DIR)/gp.def $(PLACE_INPUTS) flow/scripts/clone.tcl,$(LEVEL))

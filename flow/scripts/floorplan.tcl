@@ -30,18 +30,24 @@ set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
 lassign $core_margin margin_x margin_y
 
-set core_target [expr {$cell_area / $utilization}]
-set best {}
-for {set rows 1} {$rows * $row_height < 4000} {incr rows} {
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  set sites [expr {int(floor((2 * $die_height - 2 * $margin_x) / $site_width + 1e-6))}]
-  set error [expr {abs($rows * $sites * $row_height * $site_width - $core_target)}]
-  if {$best eq "" || $error < [lindex $best 0]} {
-    set best [list $error $rows $sites]
+# A level that takes another's outline gives its rows and sites.
+if {[info exists core_rows]} {
+  set rows $core_rows
+  set sites $core_sites
+} else {
+  set core_target [expr {$cell_area / $utilization}]
+  set best {}
+  for {set rows 1} {$rows * $row_height < 4000} {incr rows} {
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+    set sites [expr {int(floor((2 * $die_height - 2 * $margin_x) / $site_width + 1e-6))}]
+    set error [expr {abs($rows * $sites * $row_height * $site_width - $core_target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $rows $sites]
+    }
   }
+  lassign $best - rows sites
 }
-lassign $best - rows sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -68,6 +68,12 @@ foreach {prefix box} $lane_regions {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+if {[info exists spare_grid]} {
+  source $flow_dir/scripts/spares.tcl
+  insert_spares $report_dir/spares_placed.csv $report_dir/spares_gp.txt
+}
+
 # SCAN STITCHING
 scan_stitch $report_dir/scan_chains_gp.txt
 global_connect
