@@ -7,8 +7,11 @@ SHELL := bash
 # The released levels, and the grades: further implementations of a released RTL on one kit, at their own clock.
 LEVELS := wmv_asap7 wmv_ihp
 GRADES := wmv_asap7_1200
+# The production layouts: a released RTL laid out anew on one kit, with spare cells for a later metal-only fix.
+SPARES := wmv_ihp_spares
 LEVEL ?= wmv_asap7
 KIT_wmv_asap7_1200 := asap7
+KIT_wmv_ihp_spares := ihp
 KIT = $(or $(KIT_$(LEVEL)),$(patsubst wmv_%,%,$(LEVEL)))
 LEVEL_DIR = build/$(LEVEL)
 SYNTH_DIR = $(LEVEL_DIR)/synth
@@ -23,6 +26,11 @@ ASAP7_VTS_wmv_asap7_1200 := LVT RVT SLVT
 SYNTH_DONT_USE_wmv_asap7_1200 := DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
 WMV_GRADE = $(GRADE_$(LEVEL))
 export WMV_GRADE
+
+# IHP PRODUCTION LAYOUT
+# Release 1.1's function on IHP, laid out anew in release 1.0's outline with spare cells: the patched copy again.
+SOURCES_wmv_ihp_spares := build/eco/src/
+SOURCES_STAMP_wmv_ihp_spares := build/eco/src/applied
 
 # SOURCES
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
@@ -40,19 +48,22 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include checks/model_test.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include checks/drop_in.mk
+-include checks/spares.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
-.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables signoff-grade
+.PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables signoff-grade signoff-spares
 
 help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
 	@echo "make equivalence LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
-	@echo "make ci                                what CI runs: the model's unit test, both levels and the grade"
+	@echo "make ci                                what CI runs: the model's unit test, both levels, the grade and the production layout"
 	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's and 1.1's model"
-	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO and the grades included"
+	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO, the grades and the production layout included"
 	@echo "make signoff-grade                     the grades (wmv_asap7_1200) from RTL to sign-off"
+	@echo "make signoff-spares                    the production layout (wmv_ihp_spares) from RTL to sign-off"
 	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
 
 # SYNTHESIS
@@ -90,6 +101,7 @@ SIGNOFF_CORES ?= 4
 # testbench are release 1.1's, whose coverage and mutants its whole sign-off run repeats, so CI runs the first three.
 FUNCTION_CHECKS_RELEASED := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_wmv_asap7_1200 := lock,design,bench
+FUNCTION_CHECKS_wmv_ihp_spares := lock,design,bench
 FUNCTION_CHECKS ?= $(if $(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_RELEASED))
 
 signoff-function:
@@ -121,6 +133,7 @@ ci-layout-check: ci-place
 # bench run on the patched copy of the sources.
 CI_STEPS_RELEASED := signoff-function eco-signoff-function ci-place ci-layout-check equivalence early
 CI_STEPS_wmv_asap7_1200 := signoff-function ci-place ci-layout-check equivalence early
+CI_STEPS_wmv_ihp_spares := signoff-function ci-place ci-layout-check equivalence early
 CI_STEPS = $(or $(CI_STEPS_$(LEVEL)),$(CI_STEPS_RELEASED))
 
 ci-level:
@@ -142,13 +155,15 @@ ci-level:
 	echo "$$passed $$failed" > $(LEVEL_DIR)/ci.count; \
 	test $$failed -eq 0
 
-# The levels and the grade run side by side, each on four threads, and each prints its output when it is done.
-CI_THREADS ?= 4
+# The levels, the grade and the production layout run side by side, each on three threads, and each prints its
+# output when it is done.
+CI_THREADS ?= 3
+CI_LEVELS = $(LEVELS) $(GRADES) $(SPARES)
 
 ci-run-%:
 	rm -f build/$*/ci.count
 	mkdir -p build/$*
-	$(MAKE) --no-print-directory ci-level LEVEL=$* THREADS=$(CI_THREADS)
+	$(MAKE) --no-print-directory ci-level LEVEL=$* THREADS=$(CI_THREADS) SIGNOFF_CORES=$(CI_THREADS)
 
 ci:
 	status=0; start=$$(date +%s); \
@@ -158,16 +173,20 @@ ci:
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
 	done; \
 	echo "$$passed $$failed" > build/model_test/ci.count; \
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(addprefix ci-run-,$(LEVELS) $(GRADES)) || status=1; \
+	$(MAKE) --no-print-directory -j $(words $(CI_LEVELS)) --output-sync=recurse $(addprefix ci-run-,$(CI_LEVELS)) || status=1; \
 	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
-	cat build/model_test/ci.count $(foreach level,$(LEVELS) $(GRADES),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
+	cat build/model_test/ci.count $(foreach level,$(CI_LEVELS),build/$(level)/ci.count) | awk '{p += $$1; f += $$2} END {printf "ci: %d passed, %d failed\n", p, f}'; \
 	exit $$status
 
 # Whole flow and sign-off of every level, outside CI: the layout to GDS, the hand-off views and their checks, the
 # sign-off command, the timing correlation, the equivalence check of the final netlist and the project's own scripts
 # (placed design, scan flush, four-state reset).
 SIGNOFF_LAYOUT_TARGET ?= layout
-SIGNOFF_SCRIPTS ?= check-place check-final scan-flush reset-x
+SIGNOFF_SCRIPTS_RELEASED := check-place check-final scan-flush reset-x
+# The production layout adds the spare checks after every stage and the spare inventory, the drop-in check of its
+# views against release 1.1's, and its timing with the metal fill.
+SIGNOFF_SCRIPTS_wmv_ihp_spares := $(SIGNOFF_SCRIPTS_RELEASED) check-spares spare-inventory drop-in-check fill-timing
+SIGNOFF_SCRIPTS ?= $(or $(SIGNOFF_SCRIPTS_$(LEVEL)),$(SIGNOFF_SCRIPTS_RELEASED))
 FINAL_NETLIST ?= $(LEVEL_DIR)/final/wmv.v
 
 signoff-layout: $(SYNTH_DIR)/wmv.v
@@ -214,6 +233,9 @@ signoff:
 	for level in $(GRADES); do \
 	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(GRADE_THREADS) || status=1; \
 	done; \
+	for level in $(SPARES); do \
+	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
+	done; \
 	exit $$status
 
 # A grade is built on eight threads, which fix its layout.
@@ -227,9 +249,18 @@ signoff-grade:
 	done; \
 	exit $$status
 
+# The production layout alone, from RTL to sign-off with its views and scripts.
+signoff-spares:
+	status=0; \
+	$(MAKE) --no-print-directory eco-src || status=1; \
+	for level in $(SPARES); do \
+	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
+	done; \
+	exit $$status
+
 versions:
 	@$(tool_versions)
 
 # The committed copies of the register cloning tables, which the placement stage writes.
 clone-tables:
-	for level in $(LEVELS) $(GRADES); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done
+	for level in $(LEVELS) $(GRADES) $(SPARES); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done

@@ -10,6 +10,7 @@ set levels {
   wmv_ihp {settings wmv_ihp kit ihp}
   wmv_asap7_eco {settings wmv_asap7 kit asap7}
   wmv_ihp_eco {settings wmv_ihp kit ihp}
+  wmv_ihp_spares {settings wmv_ihp_spares kit ihp}
 }
 if {![dict exists $levels $level]} {
   puts "FAIL level: $level is not one of [dict keys $levels]"
@@ -350,9 +351,10 @@ proc first_stage {inst clock} {
 }
 
 # The net that carries a scan input, from a register's output through buffers and inverters that repair added.
+# Repair can leave a chain's leg inside a functional buffer tree eight cells deep, so both searches go sixteen deep.
 proc scan_load {net} {
   set todo [list $net]
-  for {set depth 0} {$depth < 6 && [llength $todo] > 0} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $todo] > 0} {incr depth} {
     set next_todo {}
     foreach net $todo {
       foreach load [$net getITerms] {
@@ -443,7 +445,7 @@ if {$stage ne "floorplan"} {
             lappend todo [$iterm getNet]
           }
         }
-        for {set depth 0} {$depth < 6 && !$reached && [llength $todo] > 0} {incr depth} {
+        for {set depth 0} {$depth < 16 && !$reached && [llength $todo] > 0} {incr depth} {
           set next_todo {}
           foreach candidate $todo {
             if {$candidate eq $out} {
