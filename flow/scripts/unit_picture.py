@@ -24,6 +24,7 @@ CLOCK = ("clock tree and gates", 0x000000)
 NEUTRAL = ("repair and scan buffers, ties, other", 0x8A8A8A)
 PHYSICAL = ("fill and tap cells", 0xE6E6E6)
 REGION = ("lane regions", 0x404040)
+SPARE = ("spare cells, framed by group", 0xFF00FF)
 
 # CELLS AND PORTS
 # Cells that the flow adds after synthesis are named after the step that made them. Tie cells, which have
@@ -32,6 +33,7 @@ REPAIR_PREFIXES = ("hold", "rebuffer", "input", "output", "fanout", "max_cap", "
                    "scan_out_buffer")
 CLOCK_PIN = "CLK"
 SCAN_PREFIX = "scan_"
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
 WIDTH = 1600
 
 
@@ -201,7 +203,12 @@ physical = set()
 clock = set()
 registers = {}
 repair = set()
+spares = collections.defaultdict(set)
 for name, cell in cells.items():
+    match = SPARE_NAME.match(name)
+    if match:
+        spares[match.group(1)].add(name)
+        continue
     pins = macros[cell["master"]]["pins"]
     signals = [pin for pin in pins.values() if pin["use"] not in ("POWER", "GROUND")]
     if not signals:
@@ -233,7 +240,8 @@ def spread(seeds, owner, forward):
         owner.update(frontier)
 
 
-fixed = set(registers) | clock | physical
+spare_cells = set().union(*spares.values())
+fixed = set(registers) | clock | physical | spare_cells
 seeds = {name: unit for name, unit in registers.items() if unit is not None}
 owner = {}
 spread(seeds, owner, forward=False)
@@ -245,7 +253,9 @@ if missing:
 
 drawn = {}
 for name in cells:
-    if name in physical:
+    if name in spare_cells:
+        drawn[name] = SPARE[0]
+    elif name in physical:
         drawn[name] = PHYSICAL[0]
     elif name in clock:
         drawn[name] = CLOCK[0]
@@ -287,7 +297,8 @@ port_units = {port: port_unit(port) for port in design["pins"]}
 
 # FIGURES FOR THE LOG
 x0, y0, x1, y1 = design["die"]
-units = list(unit_colours) + [CLOCK[0], NEUTRAL[0], PHYSICAL[0]]
+extras = [SPARE] if spares else []
+units = list(unit_colours) + [CLOCK[0], NEUTRAL[0], PHYSICAL[0]] + [unit for unit, colour in extras]
 count = collections.Counter(drawn.values())
 area = collections.Counter()
 for name, cell in cells.items():
@@ -311,9 +322,10 @@ dbu = 1.0 / design["units"]
 layout.dbu = dbu
 top = layout.create_cell("units")
 colours = dict(unit_colours)
-colours.update(dict([CLOCK, NEUTRAL, PHYSICAL, REGION]))
+colours.update(dict([CLOCK, NEUTRAL, PHYSICAL, REGION] + extras))
 layers = {}
-for number, unit in enumerate([PHYSICAL[0], NEUTRAL[0]] + list(unit_colours) + [CLOCK[0], REGION[0]]):
+for number, unit in enumerate([PHYSICAL[0], NEUTRAL[0]] + list(unit_colours) + [CLOCK[0], REGION[0]]
+                              + [unit for unit, colour in extras]):
     layers[unit] = layout.layer(number + 1, 0)
 text_layer = layout.layer(100, 0)
 
@@ -331,6 +343,19 @@ top.shapes(text_layer).insert(db.Path(outline, round(die_width * 0.0008)))
 for boxes in design["regions"].values():
     for box in boxes:
         top.shapes(layers[REGION[0]]).insert(db.Box(*box))
+
+# Each spare group gets a frame, so that the groups show at the picture's scale.
+frame_gap = round(die_width * 0.006)
+for group, names in sorted(spares.items()):
+    bounds = db.Box()
+    for name in names:
+        width, height = macros[cells[name]["master"]]["size"]
+        x, y = cells[name]["origin"]
+        bounds += db.Box(x, y, x + round(width * design["units"]), y + round(height * design["units"]))
+    bounds = bounds.enlarged(frame_gap, frame_gap)
+    corners = [db.Point(bounds.left, bounds.bottom), db.Point(bounds.right, bounds.bottom),
+               db.Point(bounds.right, bounds.top), db.Point(bounds.left, bounds.top), db.Point(bounds.left, bounds.bottom)]
+    top.shapes(layers[SPARE[0]]).insert(db.Path(corners, round(die_width * 0.0015)))
 
 # TEXT
 generator = db.TextGenerator.default_generator()
@@ -390,7 +415,7 @@ for run in runs:
 # Legend under the ports, in rows as wide as the die
 swatch = label_height
 x, y = x0, row - label_height * 4.5
-for unit, colour in list(unit_colours.items()) + [CLOCK, NEUTRAL, PHYSICAL, REGION]:
+for unit, colour in list(unit_colours.items()) + [CLOCK, NEUTRAL, PHYSICAL, REGION] + extras:
     width = swatch * 3 + text_width(unit)
     if x + width > x1:
         x, y = x0, y - label_height * 2
