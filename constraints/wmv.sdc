@@ -107,26 +107,21 @@ set_timing_derate -late -net_delay 1.05
 # session of its own, so at_mean_arrival takes that corner's register there. A layout session that sets
 # reference_corners holds both corners at once: its late budgets then count from the slow corner's register and
 # its early budgets from the fast corner's, so that repair sees the budgets that sign-off times at each corner.
+# The layout flow gives each corner's arrivals (clock_arrivals).
 source /opt/signoff/sdc.tcl
 proc port_references {clock} {
   set reference [at_mean_arrival $clock]
   if {![info exists ::reference_corners] || [lsearch -exact $reference -reference_pin] < 0} {
     return [dict create max $reference min $reference]
   }
-  if {[info commands ::clock_arrival::sinks] eq ""} {
-    error "wmv.sdc: reference_corners needs the layout tool's clock arrivals"
-  }
-  set arrivals [::clock_arrival::sinks $clock]
-  if {[dict size $arrivals] < 2} {
-    return [dict create max $reference min $reference]
+  if {[info commands ::clock_arrivals] eq ""} {
+    error "wmv.sdc: reference_corners needs the layout flow's clock_arrivals"
   }
   set found {}
   dict for {side corner} $::reference_corners {
-    if {![dict exists $arrivals $corner]} {
-      error "wmv.sdc: reference corner $corner is not loaded"
-    }
-    set pins [dict get $arrivals $corner]
-    set mean [::clock_arrival::mean $pins]
+    set pins [clock_arrivals $clock $corner]
+    set times [lmap {pin time} $pins { set time }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
     set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
     dict set found $side [list -clock $clock -reference_pin $pin]

@@ -122,6 +122,25 @@ $(RECOVER_DIR)/recover.odb: $(RECOVER_DIR)/recover.md5
 	done
 	cat $(REPORT_DIR)/recover_figures.txt $(REPORT_DIR)/recover_leakage.txt
 
+# The recovery stage's closing check must stop the stage when every swap is kept regardless of the margin. The run
+# writes into a folder of its own, so the stage's database stays as it is. It passes only if the swaps were all
+# made and the stage ended on that check's message.
+RECOVER_SELFTEST_DIR := $(LEVEL_DIR)/recover_selftest
+.PHONY: recover-selftest
+recover-selftest: $(ECO_DIR)/eco.odb
+	test -n "$(RECOVER_SETTINGS)" || { echo "recover-selftest: $(LEVEL) has no recovery settings"; exit 1; }
+	rm -rf $(RECOVER_SELFTEST_DIR)
+	mkdir -p $(RECOVER_SELFTEST_DIR)
+	if RECOVER_DIR=$(RECOVER_SELFTEST_DIR) REPORT_DIR=$(RECOVER_SELFTEST_DIR) RECOVERY_FORCED=1 $(PNR) \
+	  flow/scripts/recover.tcl > $(RECOVER_SELFTEST_DIR)/recover.log 2>&1; then \
+	  echo "FAIL recover-selftest: the stage passed with every swap forced"; exit 1; \
+	fi
+	grep -E '^recover: [0-9]+ cells to LVT, 0 swaps undone$$' $(RECOVER_SELFTEST_DIR)/recover.log \
+	  || { tail -5 $(RECOVER_SELFTEST_DIR)/recover.log; echo "FAIL recover-selftest: the swaps were not all made"; exit 1; }
+	tail -1 $(RECOVER_SELFTEST_DIR)/recover.log | grep -E 'recover: setup -?[0-9.]+ after the swaps, below -?[0-9.]+$$' \
+	  || { tail -5 $(RECOVER_SELFTEST_DIR)/recover.log; echo "FAIL recover-selftest: the stage stopped elsewhere"; exit 1; }
+	echo "PASS recover-selftest: the closing check stopped the stage"
+
 # The final stage writes the database, DEF and netlist under fixed names, then merges the cells' GDS into the DEF.
 # Metal fill is added to the merged GDS alone, in its top cell, so the database and DEF hold no fill.
 $(FINAL_DIR)/wmv.gds: $(FINAL_DIR)/final.md5

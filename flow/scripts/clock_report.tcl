@@ -1,30 +1,3 @@
-# Clock latency at each register clock pin and scene: the rising arrival midway between early and late.
-proc clock_arrivals {clock scene} {
-  set head "([get_name [get_clocks $clock]] ^) r "
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    if {[clock_gate_pin $pin]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
-    }
-  }
-  return $arrivals
-}
-
-# A clock gate drives a clock from its output, so its clock pin is no sink of the tree.
-proc clock_gate_pin {pin} {
-  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-    if {[sta::is_clock $output]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Registers on port paths: those that a functional input reaches through logic, and those whose output reaches an
 # output through logic. The clock ports and scan_en, which reaches every scan flop, are left out.
 proc port_registers {} {
@@ -111,7 +84,7 @@ proc report_clock_tree {file} {
       set spread 0.0
       set count 0
       dict for {pin time} $arrivals {
-        if {[file dirname $pin] in $port_cells} {
+        if {[file dirname [get_full_name $pin]] in $port_cells} {
           set spread [expr {max($spread, abs($time - $mean))}]
           incr count
         }

@@ -39,6 +39,43 @@ proc read_constraints {} {
   set_dont_use $dont_use
 }
 
+# CLOCK ARRIVALS
+# The rising arrival at each register clock pin of a clock at one corner, midway between early and late, as a list
+# of pins and times. The constraints take each corner's port reference from it where a level sets reference_corners,
+# and the clock tree reports take their spread.
+proc clock_arrivals {clock corner} {
+  if {$corner ni [lmap scene [sta::scenes] { $scene name }]} {
+    error "clock_arrivals: corner $corner is not loaded"
+  }
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[clock_gate_pin $pin]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      error "clock_arrivals: no rising arrival of $clock at [get_full_name $pin] at corner $corner"
+    }
+    lappend arrivals $pin [expr {($early + $late) / 2}]
+  }
+  if {![llength $arrivals]} {
+    error "clock_arrivals: no rising arrival of $clock at a register at corner $corner"
+  }
+  return $arrivals
+}
+
+# A clock gate drives a clock from its output, so its clock pin is no sink of the tree.
+proc clock_gate_pin {pin} {
+  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A level that sets reference_corners picks the port budgets' reference registers from timing with wires, so it
 # reads the constraints again once the parasitics are in.
 proc refresh_port_budgets {} {

@@ -86,17 +86,19 @@ puts "recover: [llength $candidates] SLVT logic cells with an LVT twin"
 
 # SWAPS
 # Each swap keeps the cell's footprint and pins, so the routing stays. A swap that takes the slack through the cell
-# under the margin is undone.
+# under the margin is undone. The self-test sets RECOVERY_FORCED to keep every swap, margin or not, so that the
+# closing check below must fail.
+set forced [expr {[info exists ::env(RECOVERY_FORCED)] && $::env(RECOVERY_FORCED)}]
 set kept 0
 set undone 0
 foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   lassign $candidate slack inst_name name twin outputs
-  if {$slack < $recovery_setup_margin} {
+  if {$slack < $recovery_setup_margin && !$forced} {
     continue
   }
   replace_cell $inst_name [lindex [get_lib_cells */$twin] 0]
   set after [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
-  if {$after < $recovery_setup_margin} {
+  if {$after < $recovery_setup_margin && !$forced} {
     replace_cell $inst_name [lindex [get_lib_cells */$name] 0]
     incr undone
   } else {

@@ -28,10 +28,12 @@ file delete $nominal
 read_spef $spef
 
 # SIGN-OFF CONSTRAINTS
-# The functional mode as sign-off reads it. Its port budgets count from the clock arrival at a reference register,
-# which is resolved here for the integration constraints.
+# The functional mode as sign-off reads it, one corner a session, so the layout's per-corner reference is left out.
+# Its port budgets count from the clock arrival at a reference register, which is resolved here for the integration
+# constraints.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
+unset -nocomplain ::reference_corners
 source $::env(VIEWS_SDC)
 
 set stream [open $work_dir/arrival_$view_corner.tcl w]
