@@ -220,7 +220,14 @@ layout-run-%:
 eco-layout-run-%:
 	$(MAKE) --no-print-directory eco-layout LEVEL=$* THREADS=$(LAYOUT_THREADS)
 
-# The grades follow, each built on its own thread count, with their views, correlation and scripts.
+# The grades and the production layout follow side by side, each built on its own thread count, with their
+# views, correlation and scripts.
+grade-run-%:
+	$(MAKE) --no-print-directory signoff-level LEVEL=$* THREADS=$(GRADE_THREADS)
+
+spares-run-%:
+	$(MAKE) --no-print-directory signoff-level LEVEL=$* THREADS=$(LAYOUT_THREADS)
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix layout-run-,$(LEVELS)) || status=1; \
@@ -230,12 +237,8 @@ signoff:
 	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
 	  $(MAKE) eco-signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
 	done; \
-	for level in $(GRADES); do \
-	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(GRADE_THREADS) || status=1; \
-	done; \
-	for level in $(SPARES); do \
-	  $(MAKE) signoff-level LEVEL=$$level THREADS=$(LAYOUT_THREADS) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix grade-run-,$(GRADES)) \
+	  $(addprefix spares-run-,$(SPARES)) || status=1; \
 	exit $$status
 
 # A grade is built on eight threads, which fix its layout.
