@@ -194,7 +194,7 @@ proc insert_spares {inventory summary} {
   # SUMMARY
   # Worst distance from a logic cell to the centre of a group as placed, Manhattan, on the placement as it stands.
   foreach inst [$block getInsts] {
-    if {[regexp {^spare_(\d+)_} [$inst getName]] - group]} {
+    if {[regexp {^spare_(\d+)_} [$inst getName] - group]} {
       set box [$inst getBBox]
       lappend bounds($group) [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
