@@ -200,6 +200,77 @@ estimate scaled with total power, which closure showed it does not. The figure
 still holds at 2.25% (run record "ASAP7 1.2 GHz grade: closure and release 1.2").
 
 
+Review of the IHP production layout
+-----------------------------------
+
+The plan for the IHP production layout with spare cells was reviewed before
+layout work on it. Each finding below came with a failing case and is fixed in
+the plan. The rows continue the numbering of the reviews above. The layout has
+not been signed off yet, so the last column names the checks and runs that will
+cover each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - Every spare was to be held from the tools. The clock tree builder then
+       cannot buffer a spare flop's clock net, and hold repair cannot buffer
+       the scan nets into and out of it. A chain neighbour behind a clock gate
+       can be 100 ps or more of skew away, against 50 ps of hold uncertainty at
+       the fast corner, so a shift hold violation at a spare flop cannot be
+       repaired.
+     - medium
+     - Only the spare gates, buffers, diodes and tie cells are held. Spare flops
+       stay free for the tree and for hold repair, and a check after every stage
+       compares each spare's master, place and ties with the inventory written
+       at insertion.
+     - Shift-mode hold at sign-off with the spare flops in the chains, and the
+       spare check after every stage (``make check-spares``), which must fail
+       on a spoilt inventory (``make check-spares-selftest``)
+   * - 13
+     - Every spare flop was on ``clk``. A later fix in the register port's
+       ``cfg_clk`` logic that needs one more state bit moves a spare's clock
+       pin to the other tree. That changes the sinks of both trees, which the
+       frozen clock-tree check compares, adds an unbalanced clock wire of about
+       150 um, and leaves a ``clk`` chain holding a ``cfg_clk`` flop, which
+       crosses clocks in shift without a lockup latch.
+     - medium
+     - Two spare flops on the ``cfg_clk`` tree, in the two groups nearest the
+       register port (05 and 06), stitched into the ``cfg_clk`` chain.
+     - The spare inventory with each flop's clock and chain
+       (``runs/spares/wmv_ihp_spares.csv``), the scan flush through every
+       chain, and sign-off's crossings and clocks checks
+   * - 14
+     - The plan put the cost of using a spare at 80 ps. From the kit's slow
+       Liberty and the layout's wire capacitance, a drive-1 NAND2 driving
+       150 um of Metal2 (about 28 fF) takes about 0.3 ns against about 0.13 ns
+       locally, and a spare inserted into a net adds a leg out and a leg back,
+       about 0.45 ns in all. A fix on a path with 0.2 ns of slack would have
+       been judged easy.
+     - medium
+     - The specification states the cost, about 0.45 ns per inserted spare and
+       about twice that when the next group must be used. Spare gates are
+       drive 2 where the kit has it, and the final layout lists the units whose
+       paths have less slack than that.
+     - The Alfonsino-WMV specification, section Cost of using a spare, and the
+       slack listing beside the inventory from the final layout
+       (``runs/spares/wmv_ihp_spares_slack.txt``)
+
+The same review recomputed the outline (999,302 um², 2:1, under the
+1,000,000 um² limit), the south pin pitch, the spare count of about 450 gates
+over 50 groups, the group grid and the worst distance from a cell to a group,
+the spare area, the cell kinds in the kit, the fanout of the tie cells and the
+antennas on tie-driven inputs and on long ECO routes, and found them to hold.
+The grid and the distances as built are derived in the specification, section
+Spare groups.
+
+
 Budgets that hold
 -----------------
 

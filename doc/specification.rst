@@ -13,9 +13,11 @@ The block is one flat, logic-only SystemVerilog RTL (top module ``wmv``) with no
 macros, and all of its state is in flops. We harden the same RTL twice, on ASAP7
 at 1.06 GHz and on IHP SG13G2 at 175 MHz, with the same pipeline and the same
 latencies in cycles. A faster ASAP7 grade takes release 1.1 of the RTL to
-1.2 GHz with the same latencies (section ASAP7 1.2 GHz grade). The ports and
-registers, and every rule that can be seen at them, are given in the
-Alfonsino-WMV interface.
+1.2 GHz with the same latencies (section ASAP7 1.2 GHz grade). An IHP
+production layout places release 1.1 anew in release 1.0's outline, with spare
+cells for later metal-only fixes (section IHP production layout with spare
+cells). The ports and registers, and every rule that can be seen at them, are
+given in the Alfonsino-WMV interface.
 
 
 Function
@@ -942,6 +944,394 @@ the tree's buffer sizes and places set. The grade keeps the 1.06 GHz build's
 grid, and a tighter M9 pitch is taken up only if a run gives more than about
 2.8%. The analysis is in the run record "ASAP7 1.2 GHz grade: closure and
 release 1.2".
+
+
+IHP production layout with spare cells
+--------------------------------------
+
+The entry HUD controller's production mask set takes the IHP block with release
+1.1's function, laid out anew with spare cells, so that a later functional fix
+can be made in the metal and via layers alone. The layout is a level of its
+own, ``wmv_ihp_spares``. The released levels and their releases do not change.
+
+Function and drop-in
+~~~~~~~~~~~~~~~~~~~~
+
+The function is that of release 1.1, the committed RTL with the ECO's patch
+applied, with ``LANES`` = 2 and revision 1 in ID. The latencies stay at 10 and
+8 cycles. The RTL, the testbench and the model are those of release 1.1, and
+none of them changes. The level runs the sign-off checks and the project's own
+scripts of release 1.1, among them the equivalence of the final netlist with
+the patched RTL and the scan flush through every chain, spare flops included.
+
+The chip's floorplan already holds the IHP block, so the layout must drop into
+its place. It keeps release 1.0's outline (die 1413.72 x 706.86 um,
+999,302 um²), its pins, pin order, pin layers and edges, clocks, modes and port
+budgets (sections Floorplan and Clocks and modes). It is held to release 1.0's
+locked IHP limits, among them a die of at most 1,000,000 um². Its LEF must
+match that of release 1.1 (``wmv_ihp_eco``) at every pin, and its integration
+constraints must hold the same clocks, port budgets and exceptions. The drop-in
+check (``make drop-in-check``) compares both with release 1.1's.
+
+Utilization
+~~~~~~~~~~~
+
+The core is that of release 1.0, 183 rows of 2913 sites of 0.48 x 3.78 um,
+which gives 1398.24 x 691.74 um and 967,218.5 um². It sits 7.68 um (16 sites)
+inside the die at the west and east and 7.56 um (two rows) at the south and
+north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - At the floorplan
+     - Release 1.0
+     - Production layout
+   * - Function's cells
+     - 561,754.6 um²
+     - 562,788.8 um²
+   * - Share of the core
+     - 58.08%
+     - 58.19%
+   * - Spare cells
+     -
+     - 11,387.2 um² (1.18%)
+   * - Both together
+     - 58.08%
+     - 59.36%
+
+The patch adds 1,034 um² of cells, so the function starts 0.11 points above
+release 1.0. The spare figure is the flow's, from the first global placement,
+where the spares are inserted. The spares are reported apart from the
+function's cells, so that the function's utilization compares directly with
+release 1.0's.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares stand in 50 groups on a regular 10 x 5 grid over the core. The grid
+cuts the core into 50 equal cells of 139.82 x 138.35 um, and each group is
+centred on the middle of one of them. In die coordinates the group in column i
+and row j (both counted from 0 at the south-west corner) is centred at::
+
+   x = 7.68 + (i + 0.5) x 139.82 um      y = 7.56 + (j + 0.5) x 138.35 um
+
+The groups are numbered row by row from the south-west corner, so groups 00 to
+09 form the south row. Each group takes two rows. Its flops, buffer and tie
+cells are in the lower row, and its gates and diode in the upper one. The
+groups are placed and fixed after the first global placement, before detailed
+placement, so the function's cells legalize around them. A group that lands
+inside a lane's region joins that region, because a region keeps out the cells
+of other groups.
+
+Two areas are kept free of groups.
+
+* The input band. The input registers sit in the lowest 10% of the core, up to
+  y = 76.73 um. The south row's grid points lie on the top of the band, where
+  a group's lower row would be row 17 (y = 71.82 um). That row of groups is
+  lifted to row 19 (y = 79.38 um), the first row wholly above the band. Its
+  centre moves from y = 76.73 um to 83.16 um.
+* The pin channels. The south pins are reached through the input band, which
+  holds no group. The 17 scan pins sit on the west edge between y = 12.0 and
+  92.6 um, and the groups of column 0 start 54 um inside the core
+  (x = 61.9 um), clear of them.
+
+Every logic cell must have a group centre within 150 um (Manhattan). We derive
+the worst case as follows.
+
+* Inside the grid a cell is at most half a pitch from a grid point each way,
+  69.91 + 69.17 = 139.1 um. The core's edges and corners lie half a pitch
+  outside the outer grid points, so the same bound holds there. A group's rows
+  snap to the row grid, which moves its centre up to 1.9 um off its grid point,
+  so the bound to a group's centre is 141.0 um.
+* At the south band the lifted groups are 6.43 um above their grid points. A
+  cell at the core's bottom edge (y = 7.56 um), half a pitch to the side of a
+  group, is 69.91 + (83.16 - 7.56) = 145.5 um from that group's centre.
+
+The flow measures the distance to each group's centre as placed. At the first
+global placement the worst logic cell, a register of the tap input band, was
+143.2 um from its nearest group, and after detailed placement the worst, a
+port buffer in the band, was 143.6 um, both under the 145.5 um bound.
+
+Group content
+~~~~~~~~~~~~~
+
+Every group holds the cells below, and groups 05 and 06 hold one more scan flop
+each, on ``cfg_clk``. These are the two groups in the middle of the south row,
+nearest the register port's ``cfg_clk`` registers. All cells are one row
+(3.78 um) high, and the widths are the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 12 12 10 14
+
+   * - Function
+     - Cell
+     - Width
+     - Area
+     - Count
+     - Area, all
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2.88 um
+     - 10.89 um²
+     - 50
+     - 544.3 um²
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2.88 um
+     - 10.89 um²
+     - 50
+     - 544.3 um²
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 1.92 um
+     - 7.26 um²
+     - 50
+     - 362.9 um²
+   * - AOI21
+     - ``sg13g2_a21oi_2``
+     - 3.84 um
+     - 14.52 um²
+     - 50
+     - 725.8 um²
+   * - AOI22
+     - ``sg13g2_a22oi_1``
+     - 2.88 um
+     - 10.89 um²
+     - 50
+     - 544.3 um²
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 2.40 um
+     - 9.07 um²
+     - 50
+     - 453.6 um²
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 5.28 um
+     - 19.96 um²
+     - 50
+     - 997.9 um²
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 3.84 um
+     - 14.52 um²
+     - 50
+     - 725.8 um²
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 3.84 um
+     - 14.52 um²
+     - 50
+     - 725.8 um²
+   * - Buffer
+     - ``sg13g2_buf_8``
+     - 6.24 um
+     - 23.59 um²
+     - 50
+     - 1,179.4 um²
+   * - Antenna diode
+     - ``sg13g2_antennanp``
+     - 1.44 um
+     - 5.44 um²
+     - 50
+     - 272.2 um²
+   * - Tie high
+     - ``sg13g2_tiehi``
+     - 1.92 um
+     - 7.26 um²
+     - 50
+     - 362.9 um²
+   * - Tie low
+     - ``sg13g2_tielo``
+     - 1.92 um
+     - 7.26 um²
+     - 50
+     - 362.9 um²
+   * - Scan flop on ``clk``
+     - ``sg13g2_sdfrbp_1``
+     - 18.24 um
+     - 68.95 um²
+     - 50
+     - 3,447.4 um²
+   * - Scan flop on ``cfg_clk``
+     - ``sg13g2_sdfrbp_1``
+     - 18.24 um
+     - 68.95 um²
+     - 2
+     - 137.9 um²
+   * - Total
+     -
+     -
+     -
+     - 702
+     - 11,387.2 um²
+
+A group is 59.52 um of cells (225.0 um²), 31.20 um in its upper row and 28.32 um
+in its lower one (46.56 um in groups 05 and 06). The 702 cells are 450 gates, 50
+buffers, 50 diodes, 100 tie cells and 52 flops.
+
+The gates are those that synthesis uses most in this design. The synthesized
+netlist of the patched RTL has 31,377 cells, of which 4,786 are registers and
+40 clock gates. Eight functions make up 21,181 of the other 26,551 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Function
+     - Cells, all drives
+   * - AOI22
+     - 4,097
+   * - XNOR2
+     - 3,110
+   * - Inverter
+     - 3,002
+   * - NAND2
+     - 2,908
+   * - OAI21
+     - 2,742
+   * - NOR2
+     - 2,152
+   * - AOI21
+     - 1,969
+   * - XOR2
+     - 1,201
+
+The netlist has a single two-input mux, but a group keeps one, because a fix
+often adds select logic and a mux built from the other gates takes two or three
+spares. The 450 gates are 1.4% of the synthesized cell count. Each gate takes
+drive 2 where the kit has it. The kit has AOI22, OAI21, XOR2 and XNOR2 at
+drive 1 only. The buffer (drive 8) can drive a long ECO route. A metal-only
+change cannot add a diode, so each group carries one for a new route that
+breaks an antenna rule.
+
+Ties
+~~~~
+
+Every input of a spare gate, buffer or diode is tied low to its group's
+tie-low net (``spare_NN_low``), which the group's own ``sg13g2_tielo`` drives.
+The spare flop's ``RESET_B`` is on the group's tie-high net
+(``spare_NN_high``), so its reset is never asserted, and its ``D`` is tied low.
+Its ``SCE`` is on ``scan_en`` and its ``SCD`` is in the chain. Every output is
+open, apart from the flop's ``Q``, which carries its chain on to the next flop
+or to the chain's ``scan_out`` pin. A tie-low cell drives 25 inputs, and 26 in
+groups 05 and 06.
+
+The spare gates, buffers, diodes and tie cells, and the tie nets, are marked
+dont_touch, so that repair, sizing and buffering leave them as inserted. The
+spare flops are not held (the Alfonsino-WMV design review, finding 12). The
+clock tree builder must buffer their clock, and hold repair may buffer the scan
+nets into and out of them. Every spare is fixed in place. The insertion writes
+an inventory of every spare with its group, cell, place, clock and ties, and a
+check after every stage (``make check-spares``) compares each spare's master,
+place and ties with it. The final layout writes the inventory
+(``runs/spares/wmv_ihp_spares.csv``), with each flop's chain added, for the
+later ECO and the integration notes.
+
+Spare flops
+~~~~~~~~~~~
+
+Each group's ``clk`` spare flop is clocked from the ``clk`` tree, which is built
+and balanced with it now, so a used spare needs no new clock wire and leaves the
+tree as it is. The flop is stitched into the nearest ``clk`` chain by the same
+location-based stitching as every other flop, so a used spare is already
+scanned. The seven ``clk`` chains stay within one flop of each other (679 or
+680 flops at the first global placement).
+
+A fix in the register port's ``cfg_clk`` logic that needs a state bit takes one
+of the two ``cfg_clk`` spares in groups 05 and 06. Both are in the ``cfg_clk``
+chain (chain 7), which holds 81 flops with them, so no chain crosses clocks
+(the Alfonsino-WMV design review, finding 13).
+
+A used spare flop has its ``D`` tie replaced by the fix's net and keeps its
+scan connection and its tied-off reset. A new state bit with a reset value gets
+it through its ``D`` logic, as every register of the design does (section
+Resets).
+
+Cost of using a spare
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare is slow to use, because it is up to about 150 um from the logic that it
+joins. We take the cost from the kit's slow Liberty (1.08 V, 125 C) at an input
+slew of 0.2 ns. The layout platform's RC settings, which the flow uses for its
+wire estimates, give Metal2 0.169 fF/um and Metal3 0.183 fF/um, so 150 um of
+either with one gate input at its end is about 28 fF. A local load is about
+5 fF. The delays below are the mean of rise and fall over both inputs, with the
+spread in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell, slow corner
+     - 5 fF
+     - 28 fF
+   * - ``sg13g2_nand2_1``
+     - 0.13 ns (0.11 to 0.14)
+     - 0.29 ns (0.25 to 0.33)
+   * - ``sg13g2_nand2_2``
+     - 0.11 ns (0.09 to 0.12)
+     - 0.20 ns (0.17 to 0.22)
+
+A spare inserted into an existing net adds a leg out to the group and a leg
+back.
+
+* The net's driver, mostly drive 1 in this netlist, now drives the leg out and
+  takes 0.29 ns where it took 0.13 ns.
+* The spare drives the leg back, with the slower slew that it gets from the leg
+  out. A drive-2 spare takes 0.21 ns and a drive-1 spare 0.31 ns.
+* The load sees a slower slew, which adds 0.02 to 0.05 ns, and each leg's
+  resistance adds about 5 ps.
+
+That is 0.41 ns for a drive-2 spare and 0.54 ns for a drive-1 spare, about
+0.45 ns per inserted spare. When the nearest group's cell of that kind is
+already used, the next group is about one pitch farther. Each leg is then about
+290 um (54 fF), and the same sum gives 0.79 to 0.99 ns, about twice the cost.
+
+A fix on a path with less slow-corner slack than 0.45 ns therefore needs timing
+work beyond the spare itself. Beside the inventory, the final layout lists the
+units whose worst slow-corner setup slack is below 0.45 ns
+(``runs/spares/wmv_ihp_spares_slack.txt``).
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+Release 1.0's signed-off IHP timing carries no metal fill, and release 1.1
+repaired for it in its ECO stage. This layout's signed-off timing must hold with
+the fill. Its ECO stage repairs to margins that hold back the fill's measured
+cost, 0.25 ns of setup and 0.10 ns of hold. These are release 1.0's margins
+(0.05 and 0.06 ns) plus the fill's cost in the flow on release 1.0, about
+0.20 ns of slow-corner setup and 0.04 ns of fast-corner hold, rounded (run
+record "Metal fill in IHP timing").
+
+``make fill-timing`` on the final layout reports setup and hold with the fill
+read in as a grounded net. Hold with fill at the fast corner must keep at least
+6 ps of slack beyond the 50 ps hold uncertainty in both modes, because the
+Alfonsino-WMV integration notes promise that allowance for flat timing at the
+chip. The measured figures are kept in the run records.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The port budgets count from the clock arrival at the register nearest the
+mean, which sign-off picks in a session of each corner. As in the grade
+(section Clock tree and hold), the flow sets the late budgets against the slow
+corner's register and the early budgets against the fast corner's, picked once
+the parasitics of each stage are in. The tap-path hold that the flow repairs is
+then the one that sign-off times.
+
+Later metal-only ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO that this layout prepares for is a later level,
+``wmv_ihp_spares_eco``. It starts from this level's final database and keeps
+its base layers (the same cells in the same places, fill cells included),
+ports, pins, pin order, outline and clock tree. It makes its change from spare
+cells only, reads each spare's place and ties from the inventory, and reroutes
+only the nets that it touches.
 
 
 Verification
