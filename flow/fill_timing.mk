@@ -6,6 +6,10 @@ FINAL_DIR ?= build/$(LEVEL)/final
 FILL_TIMING_DIR ?= $(dir $(FINAL_DIR))fill_timing
 FILL_TIMING_MODES ?= func shift
 FILL_TIMING_THREADS ?= 4
+# A level whose signed-off timing must hold with the fill sets a floor in ns for every slack with fill. The
+# production layout keeps 6 ps beyond the uncertainties, the hold allowance that the integration notes promise.
+FILL_TIMING_FLOOR_wmv_ihp_spares := 0.006
+FILL_TIMING_FLOOR ?= $(FILL_TIMING_FLOOR_$(LEVEL))
 
 .PHONY: fill-timing
 fill-timing:
@@ -29,3 +33,8 @@ fill-timing:
 	  for mode in $(FILL_TIMING_MODES); do grep -h '^FILL_TIMING' $(FILL_TIMING_DIR)/$$mode.log; done; } \
 	  | tee $(FILL_TIMING_DIR)/summary.txt
 	test $$(grep -c '^FILL_TIMING' $(FILL_TIMING_DIR)/summary.txt) -eq $$((4 * $(words $(FILL_TIMING_MODES))))
+ifneq ($(FILL_TIMING_FLOOR),)
+	awk -v floor=$(FILL_TIMING_FLOOR) '/^FILL_TIMING/ { count++; if ($$10 !~ /^-?[0-9.]+$$/) { print "fill timing: unread line: " $$0; bad++ } \
+	  else if ($$10 + 0 < floor) { print "fill timing: " $$2 " " $$3 " " $$4 " with fill " $$10 " ns, below " floor " ns"; bad++ } } \
+	  END { if (bad || !count) exit 1; print "fill timing: every slack with fill at or above " floor " ns" }' $(FILL_TIMING_DIR)/summary.txt
+endif
