@@ -13,6 +13,7 @@ KITS = {
     "wmv_ihp": "ihp",
     "wmv_asap7_eco": "asap7",
     "wmv_ihp_eco": "ihp",
+    "wmv_ihp_spares": "ihp",
 }
 CORNERS = {
     "asap7": {"slow": "SS", "fast": "FF"},
