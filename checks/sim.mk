@@ -1,6 +1,7 @@
 SIM_DIR := build/checks_sim
 PYTHON ?= python3
-LIMITS = signoff/$(LEVEL).limits.toml
+# The locked limits that the level's sign-off configuration includes, which a production layout shares with its kit's level.
+LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' signoff/$(LEVEL).toml)
 clock_period = $(shell $(PYTHON) checks/scan_flush/clock_period.py $(LIMITS) $(1) $(2))
 
 .PHONY: scan-flush scan-flush-selftest reset-x reset-x-selftest

@@ -18,7 +18,7 @@ KITS = {
         "outputs": ("Y",),
     },
     "ihp": {
-        "flop": re.compile(r"^sg13g2_sdfrbpq_\d+$"),
+        "flop": re.compile(r"^sg13g2_sdfrbpq?_\d+$"),
         "scan_input": "SCD",
         "output": "Q",
         "flop_inverts": False,
