@@ -67,3 +67,15 @@ release_1_2,5d1a13d,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS (29 c
 release_1_2,5d1a13d,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_1's
 release_1_2,5d1a13d,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); final DEF and netlist equal to release_1_1's
 release_1_2,5d1a13d,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); final DEF and netlist equal to grade_1200_closure's; views checks; project scripts pass
+spares_first_placement,5def6b8,wmv_ihp_spares,place,0.376,0,,0,,620995,first placement with 702 spares in 50 groups (11387 um2; 1.18% of the core); function at 58.19% of the core at the floorplan; trial route 31.85% of tracks; worst distance to a group 143.6 um
+spares_placement_without,e853875,wmv_ihp_spares,place,0.392,0,,0,,608129,scratch: the same placement with the spare settings left out; trial route 31.52% of tracks; not committed
+spares_tree_without,e853875,wmv_ihp_spares,cts,,,,,,,scratch: the tree without spares: clk mean latency 1.39 ns against 1.82 ns with them (slow corner); 1314 clock buffers against 1527
+spares_first_pass,8f29c47,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680860,first layout and whole sign-off: every check passed but rebuilt (views not yet committed) and record (no figures recorded); 74.08 mW
+fill_spares,8f29c47,wmv_ihp_spares,signoff,0.0646,0,0.0473,,,680860,signoff run --only slack on the scratch DEF with the GDS fill as a grounded net; flow: setup 0.2296 to 0.0109 and fast hold 0.0758 to 0.0518 with fill
+spares_signoff,b03fc58,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680860,whole sign-off with committed views: every check passed but record; the same figures as spares_first_pass; project scripts pass at 6e40964
+release_1_3,6e40964,wmv_asap7,signoff,0.0507,0,0.0071,,0,,make signoff on a clean checkout (172 min): SIGNOFF PASS (28 checks with lock); final DEF and netlist equal to release_1_2's
+release_1_3,6e40964,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_2's
+release_1_3,6e40964,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); final DEF and netlist equal to release_1_2's
+release_1_3,6e40964,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); final DEF and netlist equal to release_1_2's
+release_1_3,6e40964,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); final DEF and netlist equal to release_1_2's
+release_1_3,6e40964,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (29 checks with lock and rebuilt views); final DEF and netlist equal to spares_rebuilt's; views checks; every project script passes (spares after 8 stages; drop-in; fill timing; scan flush; reset)

@@ -79,3 +79,19 @@ wmv_ihp_eco,setup_slack_ns,0.317655
 wmv_ihp_eco,synth_cells,31377
 wmv_ihp_eco,timed_endpoints,24864
 wmv_ihp_eco,wire_length_um,2.8506e+06
+wmv_ihp_spares,bench_checks_per_kcycle,2000
+wmv_ihp_spares,bench_record_to_freeze_cycles,8
+wmv_ihp_spares,bench_tap_to_freeze_cycles,10
+wmv_ihp_spares,cell_area_um2,680863
+wmv_ihp_spares,core_area_um2,967219
+wmv_ihp_spares,die_area_um2,999302
+wmv_ihp_spares,excepted_endpoints,1232
+wmv_ihp_spares,exceptions,7
+wmv_ihp_spares,hold_slack_ns,0.085953
+wmv_ihp_spares,max_delays_ns,5.714
+wmv_ihp_spares,period_ns,5.714
+wmv_ihp_spares,power_mw,74.083
+wmv_ihp_spares,setup_slack_ns,0.271654
+wmv_ihp_spares,synth_cells,31377
+wmv_ihp_spares,timed_endpoints,24955
+wmv_ihp_spares,wire_length_um,2.98599e+06
