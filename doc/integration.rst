@@ -491,6 +491,143 @@ tolerance (2 ps).
   115.5 ps on ``wmv_asap7``). Its port slack agrees with sign-off's within
   0.42 ps.
 
+IHP production layout with spare cells
+--------------------------------------
+
+The production layout (level ``wmv_ihp_spares``) is release 1.1's function laid
+out anew on IHP in release 1.0's outline, with spare cells for later fixes in
+the metal and via layers alone. It replaces release 1.1's IHP block in the
+chip's floorplan without a change there. ``make views LEVEL=wmv_ihp_spares`` and
+``make views-check`` build and check its views as for the other levels, and the
+LEF, the Liberty views and the integration SDC are committed under
+``views/wmv_ihp_spares`` and ``constraints/integration/wmv_ihp_spares``.
+
+The figures in this section come from the release 1.3 run of ``make signoff``
+(run ``release_1_3``). Release 1.1's figures are those of run ``release_1_1``.
+
+Drop-in
+~~~~~~~
+
+``make drop-in-check`` compares the level's views with release 1.1's
+(``wmv_ihp_eco``) and passes on all 1,004 pins and 75 constraints.
+
+* The LEF has the same outline (1413.72 x 706.86 um), pins, pin order, layers,
+  shapes, supply straps and obstructions. Only the antenna areas of the pins
+  differ, because the nets behind them were routed anew.
+* The integration SDC holds the same clocks, uncertainties, case analysis,
+  driver, load, derates and exceptions, and every port budget is the same once
+  each file's clock arrival is taken out.
+* The clock arrives later at the reference port register (next section), so the
+  port delays themselves differ. A chip that timed its ports with release 1.1's
+  SDC must take the new one.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The spare flops are sinks of the ``clk`` tree, spread over the die away from the
+other free-running registers, and the tree builder balances them with the rest.
+That deepened the tree. Without the spares the same placement gave a mean ``clk``
+latency of 1.39 ns at the slow corner after the tree, and with them 1.82 ns
+(run record "IHP production layout: closure and release 1.3").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Clock arrival at the reference port register
+     - Release 1.1
+     - Production layout
+   * - ``clk``, slow corner, late
+     - 1.797 ns
+     - 2.194 ns
+   * - ``clk``, fast corner, early
+     - 0.678 ns
+     - 0.813 ns
+   * - ``cfg_clk``, slow corner, late
+     - 0.547 ns
+     - 0.662 ns
+   * - ``clk`` port registers from their mean arrival, ``func``
+     - 62 ps
+     - 198 ps
+   * - All registers from their mean arrival, ``shift``
+     - 272 ps
+     - 499 ps
+
+The port registers stay within the 300 ps that the port budgets assume, and
+every register within the 800 ps of the shift budgets. The bus inputs must
+therefore be held 0.135 ns longer after the ``clk`` pin's edge at the fast
+corner than with release 1.1 (``-min`` 0.813 ns against 0.678 ns), and may
+arrive 0.397 ns later at the slow corner.
+
+Spare cells
+~~~~~~~~~~~
+
+The 702 spare cells sit in 50 groups on a 10 x 5 grid (specification, section
+"IHP production layout with spare cells"). Each group has a NAND2, NOR2,
+inverter, AOI21, AOI22, OAI21, MUX2, XOR2 and XNOR2, a ``sg13g2_buf_8``, an
+antenna diode, its own tie cells and a scan flop on ``clk``. Groups 05 and 06
+hold one more scan flop each, on ``cfg_clk``. Every spare input is tied and
+every output open, apart from each flop's ``Q``, which carries its scan chain.
+The spare flops shift with their chains, so the chip's scan patterns must
+allow for 52 more flops, 10 more in each of chains 1, 2, 4, 5 and 6 and two more
+in chain 7.
+
+``runs/spares/wmv_ihp_spares.csv`` lists every spare with its group, cell,
+place, clock, chain, position in the chain and tie nets, as ``make
+spare-inventory`` writes it from the final layout. A fix that uses a spare
+adds about 0.45 ns at the slow corner, and twice that when the next group's
+cell is used. ``runs/spares/wmv_ihp_spares_slack.txt`` lists the five units
+whose worst slow-corner setup slack is below that (the lanes, the fold check,
+the freeze control and the CRC check), without the fill.
+
+Fill in timing
+~~~~~~~~~~~~~~
+
+The layout's GDS carries metal fill as release 1.0's does, in the GDS alone,
+so the SPEF and Liberty views leave its coupling out. Its ECO stage repairs to
+margins that keep back the fill's cost (0.25 ns of setup and 0.10 ns of hold).
+Read in as a grounded net, the fill leaves sign-off with +0.065 ns of setup
+and +0.047 ns of hold at the fast corner, so hold keeps 47 ps beyond the 50 ps
+uncertainty with the fill counted. That is more than the 6 ps allowance kept
+for flat timing at the chip, which reads hold inside a block 4 to 6 ps worse
+than the block alone. ``make fill-timing`` holds the flow's own figures with
+fill to at least 6 ps in both modes.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The layout dissipates 74.1 mW on the workload at the typical corner, against
+70.5 mW for release 1.1. The spare flops toggle their clock every cycle and
+their branches added about 213 clock buffers. The worst rail drops 0.46%
+(VSS, at a clock leaf buffer in the south-east corner), against 0.34% and the
+limit of 2%.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Release 1.1
+     - Production layout
+   * - Placed cells (fill aside)
+     - 39,942
+     - 40,798 and 702 spares
+   * - Cell area, share of the core
+     - 654,910 um² (67.7%)
+     - 680,860 um² (70.4%)
+   * - Setup at the slow corner, hold at the fast corner, without fill
+     - +0.318 ns, +0.096 ns
+     - +0.272 ns, +0.086 ns
+   * - Clock-pin slew at the typical corner
+     - 64.7 ps
+     - 72.0 ps
+   * - Liberty views
+     - 4,020 arcs per corner
+     - the same pins and arcs
+
 Known limits
 ------------
 

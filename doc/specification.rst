@@ -1241,6 +1241,14 @@ location-based stitching as every other flop, so a used spare is already
 scanned. The seven ``clk`` chains stay within one flop of each other (679 or
 680 flops at the first global placement).
 
+The spare flops are the only free-running registers in the lanes and the fold
+check, where every other register sits behind a clock gate, so the tree builder
+gives each a balancing chain of its own. On the first layout that cost about
+0.4 ns of ``clk`` latency at the slow corner and about 210 clock buffers against
+the same placement without spares, and the port registers spread to 198 ps of
+the 300 ps that the budgets allow (run record "IHP production layout: closure
+and release 1.3").
+
 A fix in the register port's ``cfg_clk`` logic that needs a state bit takes one
 of the two ``cfg_clk`` spares in groups 05 and 06. Both are in the ``cfg_clk``
 chain (chain 7), which holds 81 flops with them, so no chain crosses clocks
