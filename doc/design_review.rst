@@ -205,9 +205,9 @@ Review of the IHP production layout
 
 The plan for the IHP production layout with spare cells was reviewed before
 layout work on it. Each finding below came with a failing case and is fixed in
-the plan. The rows continue the numbering of the reviews above. The layout has
-not been signed off yet, so the last column names the checks and runs that will
-cover each fix.
+the plan. The rows continue the numbering of the reviews above. The last column
+gives the check or run that covers each fix and its result in release 1.3 (run
+``release_1_3``, record "IHP production layout: closure and release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +230,10 @@ cover each fix.
        stay free for the tree and for hold repair, and a check after every stage
        compares each spare's master, place and ties with the inventory written
        at insertion.
-     - Shift-mode hold at sign-off with the spare flops in the chains, and the
-       spare check after every stage (``make check-spares``), which must fail
-       on a spoilt inventory (``make check-spares-selftest``)
+     - Shift-mode hold at sign-off with the spare flops in the chains
+       (+0.086 ns at the fast corner), and the spare check after every stage
+       (``make check-spares``, all eight stages pass), which failed on a spoilt
+       and on a missing inventory (``make check-spares-selftest``)
    * - 13
      - Every spare flop was on ``clk``. A later fix in the register port's
        ``cfg_clk`` logic that needs one more state bit moves a spare's clock
@@ -244,8 +245,9 @@ cover each fix.
      - Two spare flops on the ``cfg_clk`` tree, in the two groups nearest the
        register port (05 and 06), stitched into the ``cfg_clk`` chain.
      - The spare inventory with each flop's clock and chain
-       (``runs/spares/wmv_ihp_spares.csv``), the scan flush through every
-       chain, and sign-off's crossings and clocks checks
+       (``runs/spares/wmv_ihp_spares.csv``, both ``cfg_clk`` spares in chain
+       7), the scan flush through all eight chains, and sign-off's crossings
+       and clocks checks, which pass
    * - 14
      - The plan put the cost of using a spare at 80 ps. From the kit's slow
        Liberty and the layout's wire capacitance, a drive-1 NAND2 driving
@@ -260,7 +262,8 @@ cover each fix.
        paths have less slack than that.
      - The Alfonsino-WMV specification, section Cost of using a spare, and the
        slack listing beside the inventory from the final layout
-       (``runs/spares/wmv_ihp_spares_slack.txt``)
+       (``runs/spares/wmv_ihp_spares_slack.txt``, five units below 0.45 ns,
+       without the fill)
 
 The same review recomputed the outline (999,302 um², 2:1, under the
 1,000,000 um² limit), the south pin pitch, the spare count of about 450 gates
