@@ -79,3 +79,4 @@ release_1_3,6e40964,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks 
 release_1_3,6e40964,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); final DEF and netlist equal to release_1_2's
 release_1_3,6e40964,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); final DEF and netlist equal to release_1_2's
 release_1_3,6e40964,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (29 checks with lock and rebuilt views); final DEF and netlist equal to spares_rebuilt's; views checks; every project script passes (spares after 8 stages; drop-in; fill timing; scan flush; reset)
+release_1_3_release,6e40964,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,signoff run --release in the release_1_3 checkout: SIGNOFF PASS (30 checks; record 18 of 18; extra rules left out at a release)

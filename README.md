@@ -26,41 +26,67 @@ stage that returns SLVT cells with slack to LVT.
 
 ![wmv_asap7_1200 routed](doc/images/wmv_asap7_1200_route.png)
 
+Release 1.3 adds the IHP production layout, level `wmv_ihp_spares`: release 1.1's function laid out anew in
+release 1.0's outline and pins, with 702 spare cells in 50 groups (gates, a strong buffer, an antenna diode, ties
+and a scan flop each, and two more scan flops on `cfg_clk`), so that a later fix can be made in the metal and via
+layers alone (specification, section "IHP production layout with spare cells"). Its views drop into release 1.1's
+place in the chip, and its signed-off timing holds with the metal fill counted.
+
+![wmv_ihp_spares routed](doc/images/wmv_ihp_spares_route.png)
+
 ## Status
 
-Release 1.2 is commit 5d1a13d. `make signoff` on a clean checkout of it (run `release_1_2`, 138 minutes, empty
-build folder, checkout beside the locked limits) built all five configurations from the RTL: release 1.0's two
-layouts, release 1.1's ECO on each, and the grade. For each it built and checked the hand-off views, ran `signoff
-run --record` and the project's own scripts. All five ended in SIGNOFF PASS with the lock
-included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29, `wmv_ihp` 29, `wmv_ihp_eco` 30, `wmv_asap7_1200` 28), and
-every script passed: the equivalence proofs of the final netlists (release 1.1's and the grade's against the
-patched RTL), the placed-design checks of the placed and final layouts, the scan flush through all eight chains,
-the four-state reset simulation, the views checks and the timing correlation. `signoff run --release` then passed
-on the grade in the same checkout (29 checks, its recorded figures compared). Later commits add documents, records
-and the drop analysis script `flow/scripts/power_regions.py`, which no make target runs.
+Release 1.3 is commit 6e40964. `make signoff` on a clean checkout of it (run `release_1_3`, 172 minutes, empty
+build folder, checkout beside the locked limits) built all six configurations from the RTL: release 1.0's two
+layouts, release 1.1's ECO on each, the 1.2 GHz grade and the IHP production layout. For each it built and checked
+the hand-off views, ran `signoff run --record`, the timing correlation and the project's own scripts. All six ended
+in SIGNOFF PASS with the lock included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29, `wmv_ihp` 29, `wmv_ihp_eco` 30,
+`wmv_asap7_1200` 28, `wmv_ihp_spares` 29), and every script passed: the equivalence proofs of the final
+netlists, the placed-design checks of the placed and final layouts, the scan flush through all eight chains, the
+four-state reset simulation, the views checks, the timing correlation, and for the production layout the spare
+check after each of its eight stages, the spare inventory, the drop-in check against release 1.1's views and the
+timing with the metal fill. `signoff run --release` then passed on `wmv_ihp_spares` in the same checkout (30
+checks, its recorded figures compared). Later commits add documents and records only.
 
-Release 1.0 and 1.1 did not change. In run `release_1_2` their four final DEFs and netlists are byte for byte
-those of run `release_1_1` (commit 1e92f7d), whose `--release` runs stand for them, and their recorded figures are
-unchanged. The grade's closure is in the record "ASAP7 1.2 GHz grade: closure and release 1.2": its port budgets
-now count from each corner's own reference register in the flow, as sign-off times them, which took its signed-off
-hold from +4.0 to +7.4 ps, and Vt recovery took its SLVT cells from 2,900 to 276 and its leakage at the typical
-corner by 40%. The excerpts are in `runs/signoff_LEVEL.txt`, the figures in `runs/signoff.csv`, and the records in
-`runs/`.
+Releases 1.0 to 1.2 did not change. In run `release_1_3` their five final DEFs and netlists are byte for byte those
+of run `release_1_2` (commit 5d1a13d), whose `--release` runs stand for them, and their recorded figures are
+unchanged. The production layout's closure is in the record "IHP production layout: closure and release 1.3": with
+the GDS fill read in as a grounded net it keeps +0.065 ns of setup and +0.047 ns of hold at sign-off, its LEF and
+integration SDC match release 1.1's at every pin and budget, and its 702 spares keep their cells, places and ties
+through every stage. The spare plan's first placement is in the record "IHP production layout: spare plan at the
+first placement". The excerpts are in `runs/signoff_LEVEL.txt`, the figures in `runs/signoff.csv`, the spare
+inventory in `runs/spares/`, and the records in `runs/`.
+
+The per-corner port reference of the grade and the production layout now reads each corner's clock arrivals from
+the layout tool's own timer (`clock_arrivals` in `flow/scripts/load.tcl`), not from a private procedure of
+sign-off's SDC helper; on the grade the picks and the final layout are unchanged. The grade's Vt recovery stage has
+a self-test (`make recover-selftest LEVEL=wmv_asap7_1200`), which forces every swap and must stop at the stage's
+closing setup check; it did (-62.7 ps against the 10 ps floor).
 
 Nothing stands in a pending list. Still open, and outside what is signed off:
 
+* The production layout's spare flops cost more clock than planned. They are free-running `clk` sinks spread over
+  the die, where the lanes' other registers sit behind clock gates, and the tree builder balances each with a chain
+  of its own. After the tree, the mean `clk` latency at the slow corner is 1.82 ns against 1.39 ns in a scratch run
+  without spares, with 213 more clock buffers, and at sign-off the port registers stay within 198 ps of their mean
+  (limit 300 ps, release 1.1 62 ps) and every register within 499 ps in shift (limit 800 ps). The integration SDC
+  carries the later arrival. Clock power is 17.0 mW of the 74.1 mW.
+* The slack listing beside the spare inventory leaves the fill out, which takes about 0.2 ns more at the slow
+  corner.
+* At the production layout's 20 worst tap-input hold endpoints the flow reads 0.5 to 3.2 ps below sign-off (mean
+  2.0 ps), with the same reference registers as sign-off; the grade reads within 1 ps.
+* The integration SDC's header names the slow corner's reference register for both corners, though its fast-corner
+  figures are those of the fast corner's register (all levels).
+* The self-tests of the spare, drop-in and recovery checks run by hand, not in `make signoff` or CI.
 * The grade's setup rests near the Vt recovery's 10 ps floor in the flow on many paths (+13.6 ps at sign-off).
   A flow change that costs more setup needs that margin set again.
-* The grade's per-corner reference reads the clock arrivals through the layout tool's branch of sign-off's SDC
-  helper; the block SDC refuses it elsewhere. Release 1.0 and 1.1 were built with one reference register picked
-  before wires: on ASAP7 that read their tap paths' hold 2.7 ps pessimistic, on IHP 3.8 ps optimistic, under a
-  tenth of the 50 ps hold uncertainty. Their layouts are frozen.
+* Release 1.0 and 1.1 were built with one reference register picked before wires: on ASAP7 that read their tap
+  paths' hold 2.7 ps pessimistic, on IHP 3.8 ps optimistic, under a tenth of the 50 ps hold uncertainty. Their
+  layouts are frozen.
 * The grade's views check catches a lost grade in setup only, since hold does not depend on the period.
-* The Vt recovery stage's closing check (setup after the swaps not below its floor) was not seen to fail on a bad
-  input.
-* One mutant survives on IHP, in release 1.0 and 1.1: the clock of the FREEZE_LIMIT register group inverted at its
-  clock gate. That register only feeds reads, and a read cannot start before the written value has settled, so no
-  test at the ports can tell it apart (specification, section Verification).
+* One mutant survives on IHP, in release 1.0, 1.1 and the production layout: the clock of the FREEZE_LIMIT register
+  group inverted at its clock gate. That register only feeds reads, and a read cannot start before the written
+  value has settled, so no test at the ports can tell it apart (specification, section Verification).
 * Sign-off's own RTL-to-netlist check rests about 760 of 14,800 compare points (the interpolation products) on
   20,000 random cycles. The project's equivalence check proves the final netlists equal to the RTL, with `scan_en`
   at 0.
@@ -68,9 +94,10 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
   its deck. An IHP release run of this size leaves out the kit's extra rules; the whole runs included them.
 * The IHP metal fill is in the GDS only, so the signed-off timing carries none of its capacitance, and Metal3 density
   is 37.0% against a minimum of 35%. Read in as a grounded net, the fill takes 0.185 ns of setup and 0.030 ns of
-  hold at sign-off, more than the flow keeps back for its gap to sign-off. Release 1.0 is frozen, so its margins
-  stay, and with the fill it keeps +0.018 ns of setup and +0.023 ns of hold. Release 1.1's ECO repair takes the fill
-  into its margins and keeps +0.086 ns and +0.066 ns with it. Floating fill is not modelled, so these are bounds.
+  hold at sign-off on release 1.0, more than the flow keeps back for its gap to sign-off. Release 1.0 is frozen, so
+  its margins stay, and with the fill it keeps +0.018 ns of setup and +0.023 ns of hold. Release 1.1's ECO repair
+  and the production layout take the fill into their margins and keep +0.086 / +0.066 ns and +0.065 / +0.047 ns
+  with it. Floating fill is not modelled, so these are bounds.
 * On ASAP7 the ECO's new read select loads the frame-fault count registers, and the freeze decision from them is
   now the worst setup path (+36.2 ps against +50.7 ps in release 1.0).
 * The record input registers sit with the record intake, not in the band of input registers along the south edge
@@ -84,37 +111,45 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
 * The ECO finds its changed registers by random simulation of the two synthesized netlists, not by a proof; the
   equivalence proofs of the final netlists against the patched RTL then cover the result.
 
+![wmv_ihp_spares by unit](doc/images/wmv_ihp_spares_units.png)
+
 ![wmv_asap7_1200 by unit](doc/images/wmv_asap7_1200_units.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 5d1a13d (run
-`release_1_2`). Release 1.0's and 1.1's figures there equal those of run `release_1_1` (commit 1e92f7d), and
-release 1.0's those of its own release run (`release_1_0`, commit 377b781). The grade's targets differ where the
-first column gives a third value.
+Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 6e40964 (run
+`release_1_3`). Release 1.0's, 1.1's and the grade's figures there equal those of run `release_1_2` (commit
+5d1a13d), release 1.0's and 1.1's those of run `release_1_1` (commit 1e92f7d), and release 1.0's those of its own
+release run (`release_1_0`, commit 377b781). The grade's targets differ where the first column gives a third value.
+The production layout has the IHP targets, and its figures with fill come from `signoff run --only slack` on the
+scratch DEF of `make fill-timing` (record "IHP production layout: closure and release 1.3").
 
-| target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | source |
-|---|---|---|---|---|---|---|
-| clk 1.06 GHz / 175 MHz / 1.2 GHz, setup at SS / slow, 5% OCV, 28 / 170 / 28 ps uncertainty | +50.7 ps | +36.2 ps | +13.6 ps | +0.203 ns | +0.318 ns | sign-off slack |
-| hold at the fast corner, 8 / 50 / 8 ps uncertainty | +7.1 ps | +7.1 ps | +7.4 ps | +0.053 ns | +0.096 ns | sign-off slack |
-| shift mode 100 / 25 / 100 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +96.6 ps, +7.4 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | sign-off slack |
-| func port registers within 47 / 300 / 41.6 ps of the mean clock arrival | 14 ps | 14 ps | 15.9 ps | 61 ps | 62 ps | sign-off clocks |
-| shift port registers (all) within 500 / 800 / 500 ps | 22 ps | 22 ps | 17.5 ps | 268 ps | 272 ps | sign-off clocks |
-| clock-pin slew at typical, 60 / 150 / 60 ps | 36.6 ps | 36.5 ps | 40.5 ps | 64.7 ps | 64.7 ps | sign-off clocks |
-| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | 10 | bench on RTL and netlists |
-| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | 8 | bench on RTL and netlists |
-| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | 2000 | bench workload |
-| static IR drop 3% / 2% / 3% per rail | 2.29% | 2.26% | 2.25% | 0.35% | 0.34% | sign-off ir |
-| outline at most 6,620 / 1,000,000 / 6,680 um2 | 6,614.8 um2 | 6,614.8 um2 | 6,677.1 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
-| SLVT at most 35% of the cells (ASAP7) | 1,471 (5.3%) | 1,471 (5.3%) | 276 (1.0%) | n/a | n/a | placed-design check, final DEF |
-| placed cells (taps and fill aside) | 27,846 | 27,893 | 27,939 | 39,331 | 39,942 | placement, ECO report |
-| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | clean | sign-off |
-| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 / 43,000 | 21,482 | 21,457 | 21,660 | 30,905 | 30,842 | sign-off size |
-| power on the workload | 14.7 mW | 14.5 mW | 16.1 mW | 70.7 mW | 70.5 mW | sign-off power (typical corner) |
-| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
-| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | n/a | 910, 299, 0, 0 | sign-off frozen |
-| ECO: nets rerouted | n/a | 1,255 | n/a | n/a | 2,565 | sign-off frozen |
+| target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | IHP 1.3 production | source |
+|---|---|---|---|---|---|---|---|
+| clk 1.06 GHz / 175 MHz / 1.2 GHz, setup at SS / slow, 5% OCV, 28 / 170 / 28 ps uncertainty | +50.7 ps | +36.2 ps | +13.6 ps | +0.203 ns | +0.318 ns | +0.272 ns | sign-off slack |
+| hold at the fast corner, 8 / 50 / 8 ps uncertainty | +7.1 ps | +7.1 ps | +7.4 ps | +0.053 ns | +0.096 ns | +0.086 ns | sign-off slack |
+| shift mode 100 / 25 / 100 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +96.6 ps, +7.4 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | +0.781 ns, +0.086 ns | sign-off slack |
+| func port registers within 47 / 300 / 41.6 ps of the mean clock arrival | 14 ps | 14 ps | 15.9 ps | 61 ps | 62 ps | 198 ps | sign-off clocks |
+| shift port registers (all) within 500 / 800 / 500 ps | 22 ps | 22 ps | 17.5 ps | 268 ps | 272 ps | 499 ps | sign-off clocks |
+| clock-pin slew at typical, 60 / 150 / 60 ps | 36.6 ps | 36.5 ps | 40.5 ps | 64.7 ps | 64.7 ps | 72.0 ps | sign-off clocks |
+| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | 10 | 10 | bench on RTL and netlists |
+| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench on RTL and netlists |
+| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | bench workload |
+| static IR drop 3% / 2% / 3% per rail | 2.29% | 2.26% | 2.25% | 0.35% | 0.34% | 0.46% | sign-off ir |
+| outline at most 6,620 / 1,000,000 / 6,680 um2 | 6,614.8 um2 | 6,614.8 um2 | 6,677.1 um2 | 999,302 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
+| SLVT at most 35% of the cells (ASAP7) | 1,471 (5.3%) | 1,471 (5.3%) | 276 (1.0%) | n/a | n/a | n/a | placed-design check, final DEF |
+| placed cells (taps and fill aside) | 27,846 | 27,893 | 27,939 | 39,331 | 39,942 | 41,500 (702 spares) | placement, ECO report |
+| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | clean | clean | sign-off |
+| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 / 43,000 | 21,482 | 21,457 | 21,660 | 30,905 | 30,842 | 30,842 | sign-off size |
+| power on the workload | 14.7 mW | 14.5 mW | 16.1 mW | 70.7 mW | 70.5 mW | 74.1 mW | sign-off power (typical corner) |
+| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
+| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | n/a | 910, 299, 0, 0 | n/a | sign-off frozen |
+| ECO: nets rerouted | n/a | 1,255 | n/a | n/a | 2,565 | n/a | sign-off frozen |
+| utilization at the floorplan, function and with spares (IHP production) | n/a | n/a | n/a | 58.1% | 58.1% | 58.2%, 59.4% | floorplan report, spare insertion |
+| setup and hold with the GDS fill read in (IHP) | n/a | n/a | n/a | +0.018 ns, +0.023 ns | +0.086 ns, +0.066 ns | +0.065 ns, +0.047 ns | sign-off slack on the fill DEF |
+| spare cells, groups, worst distance to a group at most 150 um | n/a | n/a | n/a | n/a | n/a | 702 in 50, 143.6 um | spare check, every stage |
+| drop-in: LEF pins and integration SDC budgets equal to IHP 1.1's | n/a | n/a | n/a | n/a | n/a | 1,004 pins, 75 constraints | drop-in check |
 
 Release 1.1's ECO targets are goals in its sign-off configurations, set before the run: no released cell moved or
 resized, cells added at most 300 / 1,100, removed at most 251 / 365, nets rerouted at most 1,400 / 3,700. The IHP
@@ -129,30 +164,35 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit test on release 1.0's and 1.1's model and its selftest on broken copies, sign-off's lock,
-design, bench, coverage and mutants checks for both levels, the lock, design and bench checks of both ECO levels
-and of the grade on the patched copy of the sources, and for both levels and the grade synthesis, the layout flow
-through global placement, the floorplan and scan check of the placed design, the equivalence proof of the globally
-placed netlist against the RTL, and sign-off's early checks on the placed DEF. On a clean clone of commit 5d1a13d
-(`.ci/run` with an empty HOME) it passed 22 steps of 22 in 14 minutes on this machine, with the levels and the
-grade side by side on four threads each.
+design, bench, coverage and mutants checks for both levels, the lock, design and bench checks of both ECO levels,
+of the grade and of the production layout on the patched copy of the sources, and for both levels, the grade and
+the production layout synthesis, the layout flow through global placement (with the spare cells), the floorplan
+and scan check of the placed design, the equivalence proof of the globally placed netlist against the RTL, and
+sign-off's early checks on the placed DEF. On a clean clone of commit b03fc58 (`.ci/run` with an empty HOME) it
+passed 28 steps of 28 in 15 minutes on this machine, with the four levels side by side on three threads each.
 
 | command | what it does |
 |---|---|
 | `make synth LEVEL=wmv_asap7` | synthesis into `build/LEVEL/synth` |
-| `make place LEVEL=..` | floorplan, scan swap, global placement, scan stitching, register cloning, detailed placement |
+| `make place LEVEL=..` | floorplan, scan swap, global placement, the spare groups where the level has them, scan stitching, register cloning, detailed placement |
 | `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage, the grade's Vt recovery (`make recover`) and the GDS, into `build/LEVEL/final` |
-| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level and for the grade the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0 and the grade also the timing correlation) |
+| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level, and for the grade and the production layout side by side, the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0, the grade and the production layout also the timing correlation) |
 | `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
 | `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's, from a sign-off run of the same final DEF |
 | `make check-place`, `make check-final`, `make scan-flush`, `make reset-x` | the project's checks of the placed and the final design, the scan flush and the four-state reset simulation |
 | `make unit-slack LEVEL=.. [SLACK_STAGE=gp]` | the worst setup slack of each unit and the SLVT share of a placed stage |
 | `make signoff-grade` | the grade `wmv_asap7_1200` alone, from the patched RTL to its views, sign-off run and the project's checks |
+| `make signoff-spares` | the production layout `wmv_ihp_spares` alone, in the same way |
+| `make check-spares LEVEL=wmv_ihp_spares`, `make check-spares-selftest` | the spares of every stage's DEF against the spare settings and the inventory written at insertion, and the check on spoilt copies |
+| `make spare-inventory LEVEL=wmv_ihp_spares` | the final layout's spare inventory and the units with less slow-corner slack than one spare's cost, into `runs/spares/` |
+| `make drop-in-check LEVEL=wmv_ihp_spares`, `make drop-in-selftest` | the level's LEF and integration SDC against release 1.1's (`wmv_ihp_eco`) at every pin and budget, and the check on spoilt copies |
+| `make recover-selftest LEVEL=wmv_asap7_1200` | the Vt recovery stage with every swap forced, which must stop at its closing check |
 | `make port-reference LEVEL=..` | a final layout's port paths timed with the budgets' reference register as the flow picked it before wires and as sign-off picks it at each corner |
 | `make model-test`, `make model-test-selftest` | the model's unit test on release 1.0's and 1.1's model, and on broken copies |
 | `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
 | `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
 | `make eco-check-place`, `make eco-timing-correlation`, `make eco-check-selftest` | the placed-design check and the timing correlation on the ECO's final layout, and both on spoilt inputs |
-| `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net |
+| `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net; on the production layout it fails below 6 ps with fill |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
 `build/` is best a link to a folder outside the checkout.
@@ -172,10 +212,10 @@ runs the testbench.
 | `model/`, `tb/` | the reference model, its unit tests and the self-checking testbench |
 | `constraints/` | the block SDC, by clock and interface, for the func and shift modes of both kits |
 | `flow/` | the layout flow: stage scripts and each level's and the grade's setup, floorplan, grid, clock and ECO settings, and the pin order |
-| `checks/` | the project's own checks: placed design and floorplan targets, scan flush, four-state reset, the model's unit test |
-| `signoff/`, `designs/` | the sign-off configuration of each level, of its ECO and of the grade, and the specification's locked limits |
+| `checks/` | the project's own checks: placed design and floorplan targets, spare cells, drop-in, scan flush, four-state reset, the model's unit test |
+| `signoff/`, `designs/` | the sign-off configuration of each level, of its ECO, of the grade and of the production layout, and the specification's locked limits |
 | `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO |
-| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level and of the grade, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
-| `runs/` | the table of runs, a record of each run that decided something, and sign-off excerpts |
+| `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, of the grade and of the production layout, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
+| `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts, register clone tables and the spare inventory |
 | `doc/` | specification, interface, design review and integration notes |
 | `tools/` | everything that names the team's tools |
