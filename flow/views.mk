@@ -75,7 +75,7 @@ $(VIEWS_DIR)/wmv_%.spef $(VIEWS_WORK)/arrival_%.tcl: $(VIEWS_WORK)/snapshot flow
 # INTEGRATION CONSTRAINTS
 $(VIEWS_DIR)/wmv_func.sdc $(VIEWS_DIR)/wmv_shift.sdc $(VIEWS_WORK)/model.sdc &: $(VIEWS_WORK)/arrival_slow.tcl \
   $(VIEWS_WORK)/arrival_fast.tcl flow/scripts/views_sdc.tcl
-	$(VIEWS_SESSION) VIEWS_TIME_UNIT=$(word 1,$(VIEWS_UNITS)) VIEWS_LOAD_UNIT=$(word 2,$(VIEWS_UNITS)) \
+	$(VIEWS_SESSION) VIEWS_SDC=$(VIEWS_SDC) VIEWS_TIME_UNIT=$(word 1,$(VIEWS_UNITS)) VIEWS_LOAD_UNIT=$(word 2,$(VIEWS_UNITS)) \
 	  VIEWS_DIGITS=$(word 3,$(VIEWS_UNITS)) tclsh flow/scripts/views_sdc.tcl
 
 # TIMING MODELS

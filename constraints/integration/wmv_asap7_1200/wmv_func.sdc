@@ -4,13 +4,14 @@
 # CLOCK ARRIVAL
 # The specification counts the port budgets from the mean clock arrival at the block's registers. This file
 # counts them from the clock at the clk and cfg_clk pins, with no source latency, so each port delay holds the
-# clock arrival at the register nearest that mean on the final layout: a -max delay its late arrival at the
-# slow corner, and a -min delay its early arrival at the fast corner. Setup at the fast corner and hold at
-# the slow corner therefore read the other corner's arrival.
-#   clk at g_lane[0].u_lane.src_t2[37]$_DFF_P_/CLK:
+# clock arrival at the register nearest that mean on the final layout. That register is found at each corner
+# separately, and each corner's line below gives the arrivals at its register. A -max delay holds the late
+# arrival at the slow corner's register, and a -min delay the early arrival at the fast corner's. Setup at the
+# fast corner and hold at the slow corner therefore read the other corner's arrival.
+#   clk at g_lane[0].u_lane.src_t2[37]$_DFF_P_/CLK (slow) and g_lane[1].u_lane.src_t3[45]$_DFF_P_/CLK (fast):
 #     slow, early 159.0, late 188.4
 #     fast, early 92.5, late 108.8
-#   cfg_clk at u_register_port.reg_rdata[1]$_SDFF_PP0_/CLK:
+#   cfg_clk at u_register_port.reg_rdata[1]$_SDFF_PP0_/CLK (slow) and u_register_port.reg_rdata[7]$_SDFF_PP0_/CLK (fast):
 #     slow, early 63.7, late 77.9
 #     fast, early 35.3, late 42.4
 

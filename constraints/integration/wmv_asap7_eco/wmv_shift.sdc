@@ -4,13 +4,14 @@
 # CLOCK ARRIVAL
 # The specification counts the port budgets from the mean clock arrival at the block's registers. This file
 # counts them from the clock at the clk and cfg_clk pins, with no source latency, so each port delay holds the
-# clock arrival at the register nearest that mean on the final layout: a -max delay its late arrival at the
-# slow corner, and a -min delay its early arrival at the fast corner. Setup at the fast corner and hold at
-# the slow corner therefore read the other corner's arrival.
-#   clk at g_lane[1].u_lane.rgb_t2[1]$_DFF_P_/CLK:
+# clock arrival at the register nearest that mean on the final layout. That register is found at each corner
+# separately, and each corner's line below gives the arrivals at its register. A -max delay holds the late
+# arrival at the slow corner's register, and a -min delay the early arrival at the fast corner's. Setup at the
+# fast corner and hold at the slow corner therefore read the other corner's arrival.
+#   clk at g_lane[1].u_lane.rgb_t2[1]$_DFF_P_/CLK (slow) and g_lane[0].u_lane.tile_t5[12]$_DFF_P_/CLK (fast):
 #     slow, early 214.3, late 250.8
 #     fast, early 115.7, late 135.3
-#   cfg_clk at u_register_port.access_data[14]$_DFF_P_/CLK:
+#   cfg_clk at u_register_port.access_data[14]$_DFF_P_/CLK (slow and fast):
 #     slow, early 87.8, late 103.1
 #     fast, early 49.4, late 57.7
 

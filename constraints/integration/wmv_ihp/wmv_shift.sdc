@@ -4,13 +4,14 @@
 # CLOCK ARRIVAL
 # The specification counts the port budgets from the mean clock arrival at the block's registers. This file
 # counts them from the clock at the clk and cfg_clk pins, with no source latency, so each port delay holds the
-# clock arrival at the register nearest that mean on the final layout: a -max delay its late arrival at the
-# slow corner, and a -min delay its early arrival at the fast corner. Setup at the fast corner and hold at
-# the slow corner therefore read the other corner's arrival.
-#   clk at u_fold_check.cross_product[3][18]$_DFF_P_/CLK:
+# clock arrival at the register nearest that mean on the final layout. That register is found at each corner
+# separately, and each corner's line below gives the arrivals at its register. A -max delay holds the late
+# arrival at the slow corner's register, and a -min delay the early arrival at the fast corner's. Setup at the
+# fast corner and hold at the slow corner therefore read the other corner's arrival.
+#   clk at u_fold_check.cross_product[3][18]$_DFF_P_/CLK (slow) and u_crc_check.low_part_r2[29]$_DFF_P_/CLK (fast):
 #     slow, early 1.623, late 1.794
 #     fast, early 0.677, late 0.748
-#   cfg_clk at u_register_port.reg_ack$_SDFF_PP0_/CLK:
+#   cfg_clk at u_register_port.reg_ack$_SDFF_PP0_/CLK (slow) and u_register_port.access_address[4]$_DFF_P_/CLK (fast):
 #     slow, early 0.494, late 0.546
 #     fast, early 0.207, late 0.229
 

@@ -4,13 +4,14 @@
 # CLOCK ARRIVAL
 # The specification counts the port budgets from the mean clock arrival at the block's registers. This file
 # counts them from the clock at the clk and cfg_clk pins, with no source latency, so each port delay holds the
-# clock arrival at the register nearest that mean on the final layout: a -max delay its late arrival at the
-# slow corner, and a -min delay its early arrival at the fast corner. Setup at the fast corner and hold at
-# the slow corner therefore read the other corner's arrival.
-#   clk at g_lane[0].u_lane.src_t5[94]$_DFF_P_/CLK:
+# clock arrival at the register nearest that mean on the final layout. That register is found at each corner
+# separately, and each corner's line below gives the arrivals at its register. A -max delay holds the late
+# arrival at the slow corner's register, and a -min delay the early arrival at the fast corner's. Setup at the
+# fast corner and hold at the slow corner therefore read the other corner's arrival.
+#   clk at g_lane[0].u_lane.src_t5[94]$_DFF_P_/CLK (slow) and u_crc_check.low_part_r2[0]$_DFF_P_/CLK (fast):
 #     slow, early 1.626, late 1.797
 #     fast, early 0.678, late 0.749
-#   cfg_clk at u_register_port.state[0]$_SDFFE_PP0P_/CLK:
+#   cfg_clk at u_register_port.state[0]$_SDFFE_PP0P_/CLK (slow and fast):
 #     slow, early 0.495, late 0.547
 #     fast, early 0.207, late 0.229
 
