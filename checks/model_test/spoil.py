@@ -32,6 +32,31 @@ CASES = {
                   "REG_PREV_FRAME_FAULTS: return {8'd0, bank[current_tag]"),
         "expect": "FAIL previous_frame_faults:",
     },
+    # release 1.4: ID still at revision 1
+    "revision_2": {
+        "model": ("REVISION = 4'd2;", "REVISION = 4'd1;"),
+        "expect": "FAIL id_revision_2:",
+    },
+    # release 1.4: the lock refuses no write
+    "lock_ignored": {
+        "model": ("config_write = perform && access.write && !lock;", "config_write = perform && access.write;"),
+        "expect": "FAIL lock_refused:",
+    },
+    # release 1.4: a LOCK write sets the lock from bit 1
+    "lock_bit": {
+        "model": ("access.addr == REG_LOCK && access.wdata[0]", "access.addr == REG_LOCK && access.wdata[1]"),
+        "expect": "FAIL lock_bit0_clear:",
+    },
+    # release 1.4: the clk reset leaves a set lock
+    "lock_survives_reset": {
+        "model": ("      lock = 1'b0;\n", "      lock = lock === 1'b1;\n"),
+        "expect": "FAIL lock_reset_clears:",
+    },
+    # release 1.4: the unit test on the model of the release before
+    "previous_model": {
+        "previous": "model",
+        "expect": "FAIL lock_set:",
+    },
     # the unit test's own switch: a wrong expectation for one check
     "switch_crc": {
         "plusargs": "+broken=crc",
@@ -40,6 +65,10 @@ CASES = {
     "switch_id_revision": {
         "plusargs": "+broken=id_revision",
         "expect": "FAIL id_revision:",
+    },
+    "switch_lock_set": {
+        "plusargs": "+broken=lock_set",
+        "expect": "FAIL lock_set:",
     },
     # the simulator ends with status 0 but the test prints no pass line
     "pass_line": {
@@ -60,9 +89,13 @@ CASES = {
 }
 
 
-def copy(kind, source, destination, case):
+def copy(kind, source, destination, case, previous):
     if CASES[case].get("missing") == kind:
         return
+    if CASES[case].get("previous") == kind:
+        if not previous:
+            sys.exit(f"spoil.py: {case}: no model of the release before")
+        source = previous
     with open(source) as stream:
         text = stream.read()
     if kind in CASES[case]:
@@ -76,13 +109,14 @@ def copy(kind, source, destination, case):
 
 
 def main():
-    if len(sys.argv) != 5 or sys.argv[1] not in CASES:
-        sys.exit(f"usage: spoil.py {'|'.join(CASES)} OUT_DIR MODEL TEST")
-    case, out, model, test = sys.argv[1:]
+    if len(sys.argv) not in (5, 6) or sys.argv[1] not in CASES:
+        sys.exit(f"usage: spoil.py {'|'.join(CASES)} OUT_DIR MODEL TEST [PREVIOUS_MODEL]")
+    case, out, model, test = sys.argv[1:5]
+    previous = sys.argv[5] if len(sys.argv) == 6 else ""
     shutil.rmtree(out, ignore_errors=True)
     os.makedirs(out)
-    copy("model", model, os.path.join(out, "wmv_model_pkg.sv"), case)
-    copy("test", test, os.path.join(out, "wmv_model_test.sv"), case)
+    copy("model", model, os.path.join(out, "wmv_model_pkg.sv"), case, previous)
+    copy("test", test, os.path.join(out, "wmv_model_test.sv"), case, previous)
     with open(os.path.join(out, "plusargs"), "w") as stream:
         stream.write(CASES[case].get("plusargs", "") + "\n")
     with open(os.path.join(out, "expect"), "w") as stream:
