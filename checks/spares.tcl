@@ -317,6 +317,61 @@ set problems [concat $problems $group_problems]
 verdict spare_inventory [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [lrange $problems 0 4] :
   "[dict size $inventory] spares in $groups groups, cfg_clk flops in groups [join $inventory_cfg_groups] ([file tail $inventory_file])"}]
 
+# MAPPING OF A METAL-ONLY ECO
+# Each row names a used spare and every signal pin of it with the net that the ECO gives it. A layout without a
+# mapping has no used spare.
+set mapping_file [expr {[info exists ::env(SPARE_MAPPING)] ? $::env(SPARE_MAPPING) : ""}]
+set used [dict create]
+set mapping_problems {}
+if {$mapping_file ne ""} {
+  package require csv
+  if {![file readable $mapping_file]} {
+    give_up spare_mapping "no mapping $mapping_file"
+  }
+  set stream [open $mapping_file]
+  set mapping_lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  if {![regexp {^# \S} [lindex $mapping_lines 0]]} {
+    lappend mapping_problems "first line '[lindex $mapping_lines 0]' names no generator"
+  }
+  if {[lindex $mapping_lines 1] ne "function,instance,group,kind,master,pins"} {
+    lappend mapping_problems "header is '[lindex $mapping_lines 1]'"
+  }
+  set number 2
+  foreach line [lrange $mapping_lines 2 end] {
+    incr number
+    set fields [csv::split $line]
+    lassign $fields function name group kind master pins
+    set pin_nets [dict create]
+    set parsed [expr {[llength $fields] == 6 && $function ne "" && [dict exists $inventory $name]}]
+    foreach item [split $pins ";"] {
+      if {![regexp {^(\w+)=(\S+)$} $item - pin net] || [dict exists $pin_nets $pin]} {
+        set parsed 0
+        break
+      }
+      dict set pin_nets $pin $net
+    }
+    if {!$parsed || [dict size $pin_nets] == 0} {
+      lappend mapping_problems "line $number unparsed or names no placed spare: $line"
+      continue
+    }
+    if {[dict exists $used $name]} {
+      lappend mapping_problems "line $number repeats $name"
+      continue
+    }
+    set row [dict get $inventory $name]
+    foreach {field value} [list group $group kind $kind master $master] {
+      if {$value ne [dict get $row $field]} {
+        lappend mapping_problems "$name has $field $value, placed as [dict get $row $field]"
+      }
+    }
+    dict set used $name [dict create function $function pins $pin_nets]
+  }
+  if {[dict size $used] == 0 && [llength $mapping_problems] == 0} {
+    lappend mapping_problems "no used spare in [file tail $mapping_file]"
+  }
+}
+
 # LAYOUT
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -443,8 +498,52 @@ dict for {name inst} $spares {
 verdict spare_places [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [lrange $problems 0 4] :
   "[dict size $inventory] spares keep their master, location and orientation, all fixed"}]
 
+# USED SPARES
+# Every signal pin of a used spare is on the net that the mapping gives it, and every output reaches a load.
+if {$mapping_file ne ""} {
+  set problems $mapping_problems
+  dict for {name row} $used {
+    if {![dict exists $spares $name]} {
+      continue
+    }
+    set inst [dict get $spares $name]
+    set pin_nets [dict get $row pins]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      # DEF escapes the brackets of bus names, and the mapping takes the netlist's names.
+      set net_name [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+      if {![dict exists $pin_nets $pin]} {
+        lappend problems "$name/$pin on $net_name is not in the mapping"
+      } elseif {$net_name ne [dict get $pin_nets $pin]} {
+        lappend problems "$name/$pin on $net_name, the mapping gives [dict get $pin_nets $pin]"
+      } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+        lappend problems "$name/$pin drives nothing on $net_name"
+      }
+    }
+    foreach pin [dict keys $pin_nets] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        lappend problems "$name has no signal pin $pin"
+      }
+    }
+  }
+  set by_kind {}
+  foreach kind [dict keys $masters] {
+    set names [lsearch -all -inline -glob [dict keys $spares] spare_??_$kind]
+    set count [llength [lmap name $names {expr {[dict exists $used $name] ? 1 : [continue]}}]]
+    lappend by_kind "$kind $count/[expr {[llength $names] - $count}]"
+  }
+  verdict spare_mapping [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [lrange $problems 0 4] :
+    "[dict size $used] used spares connected on every pin as in [file tail $mapping_file], [expr {[dict size $spares] - [dict size $used]}] free (used/free by kind: [join $by_kind {, }])"}]
+}
+
 # TIES
 # Every tie net holds its tie cell and exactly the pins that the inventory ties to it, and spare outputs stay open.
+# A used spare keeps on its own group's ties the inputs that the mapping leaves tied.
 set problems {}
 set flop_pins [list CLK [dict get $scan_pins enable] [dict get $scan_pins input]]
 set tie_members [dict create]
@@ -457,6 +556,24 @@ dict for {name row} $inventory {
   set kind [dict get $row kind]
   set group [dict get $row group]
   set ties [dict get $row ties]
+  if {[dict exists $used $name]} {
+    dict for {pin mapped} [dict get $used $name pins] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal] || ![regexp {^spare_(\d\d)_(low|high)$} $mapped - tie_group]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$tie_group ne $group} {
+        lappend problems "$name/$pin tied to $mapped in the mapping, a tie of group $tie_group"
+      } elseif {$net eq "NULL" || [$net getName] ne $mapped} {
+        lappend problems "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], tied to $mapped in the mapping"
+      } else {
+        dict lappend tie_members $mapped "$name/$pin"
+        incr tie_count
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -506,7 +623,8 @@ dict for {net_name members} $tie_members {
   }
 }
 verdict spare_ties [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [lrange $problems 0 4] :
-  "$tie_count tied pins on [dict size $tie_members] tie nets as in the inventory, tie cells drive them, gate outputs open"}]
+  "$tie_count tied pins on [dict size $tie_members] tie nets as in the inventory[expr {$mapping_file eq "" ? "" :
+  " and the mapping"}], tie cells drive them, [expr {$mapping_file eq "" ? "" : "free "}]gate outputs open"}]
 
 # SPARE FLOPS
 # Clock and scan enable come from their ports through buffers and inverters of even count.
@@ -587,9 +705,16 @@ if {[info exists ::env(SPARE_INVENTORY)] && $failed == 0} {
     lassign [spare_name $name] group kind
     lappend rows [list $group [lsearch $kind_order $kind] $name $kind]
   }
+  # After an ECO each spare is marked used or free, and a used one lists only the pins left on its ties.
+  set level_name [expr {[info exists ::env(SPARE_LEVEL)] ? $::env(SPARE_LEVEL) : $level}]
   set stream [open $::env(SPARE_INVENTORY) w]
-  puts $stream "# make spare-inventory LEVEL=$level: the spares of $::env(DEF_FILE), with chains numbered as in scan_chains.txt and positions counted from scan_in (1 is the first register)"
-  puts $stream "instance,kind,group,master,x_um,y_um,orient,clock,chain,position,ties"
+  if {$mapping_file eq ""} {
+    puts $stream "# make spare-inventory LEVEL=$level_name: the spares of $::env(DEF_FILE), with chains numbered as in scan_chains.txt and positions counted from scan_in (1 is the first register)"
+    puts $stream "instance,kind,group,master,x_um,y_um,orient,clock,chain,position,ties"
+  } else {
+    puts $stream "# make spare-inventory LEVEL=$level_name: the spares of $::env(DEF_FILE), used as $mapping_file gives, with chains numbered as in scan_chains.txt and positions counted from scan_in (1 is the first register)"
+    puts $stream "instance,kind,group,use,master,x_um,y_um,orient,clock,chain,position,ties"
+  }
   foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
     lassign $row group - name kind
     set inst [dict get $spares $name]
@@ -604,7 +729,11 @@ if {[info exists ::env(SPARE_INVENTORY)] && $failed == 0} {
       if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} {
         continue
       }
-      if {[dict exists $tie_pin $kind] || ([$iterm isInputSignal] && !([dict exists $clock_of_kind $kind] && $pin in $flop_pins))} {
+      if {[dict exists $used $name]} {
+        if {[$iterm isInputSignal] && [regexp {^spare_\d\d_(low|high)$} [$net getName]]} {
+          lappend ties "$pin=[$net getName]"
+        }
+      } elseif {[dict exists $tie_pin $kind] || ([$iterm isInputSignal] && !([dict exists $clock_of_kind $kind] && $pin in $flop_pins))} {
         lappend ties "$pin=[$net getName]"
       }
     }
@@ -612,7 +741,8 @@ if {[info exists ::env(SPARE_INVENTORY)] && $failed == 0} {
       set clock [lindex [trace_to_port [$inst findITerm CLK]] 0]
       lassign [dict get $place $inst] chain position
     }
-    puts $stream [format "%s,%s,%s,%s,%.3f,%.3f,%s,%s,%s,%s,%s" $name $kind $group [[$inst getMaster] getName] \
+    set use [expr {$mapping_file eq "" ? "" : [dict exists $used $name] ? "used," : "free,"}]
+    puts $stream [format "%s,%s,%s,%s%s,%.3f,%.3f,%s,%s,%s,%s,%s" $name $kind $group $use [[$inst getMaster] getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] $clock $chain $position [join [lsort $ties] ";"]]
   }
   close $stream
