@@ -9,6 +9,8 @@ LEVELS := wmv_asap7 wmv_ihp
 GRADES := wmv_asap7_1200
 # The production layouts: a released RTL laid out anew on one kit, with spare cells for a later metal-only fix.
 SPARES := wmv_ihp_spares
+# The metal-only ECOs on a production layout: a later release's RTL in the metal and vias of its final layout.
+LOCKS := wmv_ihp_spares_eco
 LEVEL ?= wmv_asap7
 KIT_wmv_asap7_1200 := asap7
 KIT_wmv_ihp_spares := ihp
@@ -32,6 +34,13 @@ export WMV_GRADE
 SOURCES_wmv_ihp_spares := build/eco/src/
 SOURCES_STAMP_wmv_ihp_spares := build/eco/src/applied
 
+# RELEASE 1.4 ON THE PRODUCTION LAYOUT
+# The configuration lock as a metal-only change on the production layout: release 1.1's copy with the lock's
+# patches (eco/lock.mk). Its synthesis gives the netlist that the spares are mapped to and that equivalence reads.
+KIT_wmv_ihp_spares_eco := ihp
+SOURCES_wmv_ihp_spares_eco := build/lock/src/
+SOURCES_STAMP_wmv_ihp_spares_eco := build/lock/src/applied
+
 # SOURCES
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
 RTL = $(addprefix $(SOURCES_$(LEVEL)),$(RTL_COMMON) rtl/$(KIT)/wmv_clock_gate.sv)
@@ -48,6 +57,8 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include checks/model_test.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/lock.mk
+-include eco/lock_scripts.mk
 -include checks/drop_in.mk
 -include checks/spares.mk
 
@@ -61,9 +72,10 @@ help:
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs: the model's unit test, both levels, the grade and the production layout"
 	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's and 1.1's model"
-	@echo "make signoff                           every level from RTL to sign-off, release 1.1's ECO, the grades and the production layout included"
+	@echo "make signoff                           every level from RTL to sign-off: release 1.1's ECO, the grades, the production layout and its metal-only ECO"
 	@echo "make signoff-grade                     the grades (wmv_asap7_1200) from RTL to sign-off"
 	@echo "make signoff-spares                    the production layout (wmv_ihp_spares) from RTL to sign-off"
+	@echo "make lock-signoff-level LEVEL=wmv_ihp_spares   release 1.4: the lock as a metal-only ECO, to sign-off"
 	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
 
 # SYNTHESIS
@@ -102,6 +114,8 @@ SIGNOFF_CORES ?= 4
 FUNCTION_CHECKS_RELEASED := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS_wmv_asap7_1200 := lock,design,bench
 FUNCTION_CHECKS_wmv_ihp_spares := lock,design,bench
+# Release 1.4's RTL and testbench are new, so CI runs their coverage and mutants too.
+FUNCTION_CHECKS_wmv_ihp_spares_eco := lock,design,bench,coverage,mutants
 FUNCTION_CHECKS ?= $(if $(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_RELEASED))
 
 signoff-function:
@@ -134,6 +148,9 @@ ci-layout-check: ci-place
 CI_STEPS_RELEASED := signoff-function eco-signoff-function ci-place ci-layout-check equivalence early
 CI_STEPS_wmv_asap7_1200 := signoff-function ci-place ci-layout-check equivalence early
 CI_STEPS_wmv_ihp_spares := signoff-function ci-place ci-layout-check equivalence early
+# The metal-only ECO needs the production layout's final database, which CI does not build: its RTL is
+# synthesized and signed off for function.
+CI_STEPS_wmv_ihp_spares_eco := signoff-function
 CI_STEPS = $(or $(CI_STEPS_$(LEVEL)),$(CI_STEPS_RELEASED))
 
 ci-level:
@@ -158,7 +175,7 @@ ci-level:
 # The levels, the grade and the production layout run side by side, each on three threads, and each prints its
 # output when it is done.
 CI_THREADS ?= 3
-CI_LEVELS = $(LEVELS) $(GRADES) $(SPARES)
+CI_LEVELS = $(LEVELS) $(GRADES) $(SPARES) $(LOCKS)
 
 ci-run-%:
 	rm -f build/$*/ci.count
@@ -168,6 +185,7 @@ ci-run-%:
 ci:
 	status=0; start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-src || status=1; \
+	$(MAKE) --no-print-directory lock-src || status=1; \
 	mkdir -p build/model_test; passed=0; failed=0; \
 	for step in model-test model-test-selftest; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
@@ -239,6 +257,8 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse $(addprefix grade-run-,$(GRADES)) \
 	  $(addprefix spares-run-,$(SPARES)) || status=1; \
+	$(MAKE) --no-print-directory lock-src || status=1; \
+	$(MAKE) --no-print-directory lock-signoff-level LEVEL=$(LOCK_BASE) THREADS=$(LAYOUT_THREADS) || status=1; \
 	exit $$status
 
 # A grade is built on eight threads, which fix its layout.

@@ -33,6 +33,9 @@ $(ECO_SRC)/applied: $(ECO_SRC).md5 $(ECO_PATCHES)
 
 eco-src: $(ECO_SRC)/applied
 
+# The ECO of release 1.1 exists for the released levels only; other levels name their own ECOs.
+ifneq ($(filter $(LEVEL),$(LEVELS)),)
+
 # SYNTHESIS OF THE PATCHED RTL
 $(ECO_SYNTH_DIR)/synth.md5: $(ECO_SRC)/applied FORCE
 	$(call write_stamp,$(ECO_RTL) $(SDC) tools/synth.tcl,$(LEVEL))
@@ -95,6 +98,7 @@ endif
 eco-patch: $(ECO_PATCH_DIR)/patch.tcl
 eco-stage: $(ECO_STAGE_DIR)/eco.odb
 eco-layout: $(ECO_FINAL_DIR)/wmv.gds
+endif
 
 # VIEWS
 # Built and checked as release 1.0's, from the ECO's final layout, under the ECO level's name.
