@@ -274,6 +274,87 @@ The grid and the distances as built are derived in the specification, section
 Spare groups.
 
 
+Review of the configuration lock
+--------------------------------
+
+The plan for the configuration lock of release 1.4, made as a metal-only ECO on
+the IHP production layout, was reviewed before the patches were written. The
+review had the requirements and the plan, and beside them the interface, the
+spare plan, the register file and the spare inventory as released in 1.3. Each
+finding below came with a failing case and is fixed in the plan. The rows
+continue the numbering of the reviews above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Software writes CONTROL = 0x7F and the area window, and ``rst_n`` pulses
+       before its lock write is performed. The registers return to their reset
+       values, and the lock is then set over them. The driver's repeated setup
+       writes are acknowledged and refused. With SIGN = 1 every record fails and
+       ``freeze`` rises in each frame, and with SIGN = 0 the area window stays
+       wide open. Only another ``rst_n`` clears it.
+     - medium
+     - The interface states the outcome. Software locks, reads back the six
+       registers and LOCK, and on a mismatch has the chip's reset controller
+       pulse ``rst_n`` and starts again. The integration notes give the
+       sequence.
+     - Bench run lock (a ``rst_n`` reset between setup and lock), the lock
+       writes in runs resets and reset_sweep, and the software sequence in the
+       Alfonsino-WMV integration notes
+   * - 16
+     - A lock bit in COMMAND takes effect for drivers that write undefined bits
+       as 1. Releases 1.0 and 1.1 define COMMAND bits 0 and 1 only and do not
+       ask for undefined bits to be written as 0. A release 1.1 driver that
+       starts with COMMAND = 0xFFFFFFFF locks a release 1.4 block, and its
+       following AREA_MIN, AREA_MAX and FREEZE_LIMIT writes change nothing,
+       unseen.
+     - medium
+     - LOCK is a register of its own at 0x0C, unmapped in releases 1.0 and 1.1.
+       From release 1.4 undefined bits are written as 0.
+     - Bench run lock (all-ones writes to COMMAND and to 0x0C), and the
+       register map in the Alfonsino-WMV interface, section Registers
+   * - 17
+     - The setup budget left out the metal fill and every endpoint above
+       0.45 ns. The inventory's slack listing is without the fill (about
+       0.21 ns at the slow corner) and names only units below 0.45 ns. An
+       enable endpoint at 0.60 ns that takes a drive-1 spare (0.54 ns) ends at
+       0.60 - 0.21 - 0.54 = -0.15 ns with the fill. The limit enable also opens
+       freeze control's threshold gate, in a unit listed at 0.326 ns.
+     - low
+     - Before mapping, every touched endpoint is listed with its slack with the
+       fill, and budgeted at the cost of its spares (0.41 ns for drive 2,
+       0.54 ns for drive 1, 0.8 to 1 ns from the next group).
+     - The touched-endpoint listing in the ECO's run record, before and after
+       the change, and ``make fill-timing`` on the ECO's layout
+   * - 18
+     - After release 1.4 the IHP production layout carries the lock and ID
+       revision 2, and the ASAP7 builds revision 1, though the customer's
+       hand-off is one RTL for both kits. No reason was stated.
+     - low
+     - The release 1.4 patches are the same for both kits and are tested on
+       their own. The ASAP7 builds take them in a later release as an ordinary
+       ECO, and until then the interface lists each build's revision.
+     - The Alfonsino-WMV interface, section Revision of each build, and the
+       README, section Status
+
+The same review checked that releases 1.0 and 1.1 read the new bits as 0, that
+ID changes in bits 4 and 5 only, that the next write is performed several
+``cfg_clk`` cycles after the lock's edge, and that gating SEED and FREEZE_LIMIT at their
+source covers the LFSR's load and freeze control's limit. It also checked that
+``cfg_rst_n`` leaves the lock set, that scan shift is unaffected, that the
+crossing entry for the held access words covers the lock's input, that each
+enable exists as one net in release 1.1's IHP netlist, that the lock register's
+feedback holds at the fast corner, that Metal1 can stay unchanged, and that
+fill drawn per layer comes out the same on a held layer. All of these hold.
+
+
 Budgets that hold
 -----------------
 

@@ -394,6 +394,11 @@ register held just before W. An access to an unmapped address is acknowledged
 like any other, reads 0 and writes nothing. A write to a read-only register
 changes nothing, and bits that a register does not define read 0.
 
+From release 1.4 on, software must write 0 to every bit that a register does not
+define. Releases 1.0 and 1.1 did not ask for this, and a driver written for them
+may write COMMAND's undefined bits as 1. For that reason the configuration lock
+has an address of its own and is not a bit of COMMAND.
+
 
 Registers
 ---------
@@ -413,9 +418,10 @@ in the clk domain.
    * - 0x00
      - ID
      - R
-     - 0x574D5612
+     - 0x574D5622
      - 0x574D5600 plus ``LANES`` in bits 3:0 and the revision in bits 7:4 (0 in
-       release 1.0, 1 in release 1.1)
+       release 1.0, 1 in release 1.1, 2 from release 1.4). Section Revision of
+       each build gives the revision of every build.
    * - 0x01
      - CONTROL
      - RW
@@ -476,6 +482,13 @@ in the clk domain.
      - R
      - 0x0000ACE1
      - Bits 15:0 LFSR state
+   * - 0x0C
+     - LOCK
+     - RW
+     - 0x00000000
+     - Bit 0 configuration lock, from release 1.4. A write with bit 0 set sets
+       it, and a write with bit 0 clear changes nothing. Only a clk reset
+       clears it (section Configuration lock).
    * - 0x10
      - CUR_RECORD_FAULTS
      - R
@@ -525,6 +538,10 @@ revision in ID to 1, and changes nothing else. In release 1.0 the addresses 0x13
 and 0x17 are unmapped and read 0 like any other unused address, and ID reads
 0x574D5602.
 
+Release 1.4 adds LOCK and sets the revision in ID to 2, and changes nothing
+else. In releases 1.0 and 1.1 the address 0x0C is unmapped, so it reads 0 and a
+write to it changes nothing. Release 1.1 reads 0x574D5612 from ID.
+
 An undistorted 16x16 tile has an area of 65,536 (0x00010000) in AREA_MIN and
 AREA_MAX units.
 
@@ -564,9 +581,77 @@ table gives what the checks in flight and the events at freeze control see.
    * - SEED
      - Loads the LFSR at W, and the load wins over a step at the same edge. The
        beat sampled at W is the first to take r from the loaded state.
+   * - LOCK bit 0
+     - Sets the lock at W. A write to CONTROL, AREA_MIN, AREA_MAX, TOLERANCE,
+       SEED or FREEZE_LIMIT performed at any later edge is acknowledged and
+       refused. The lock changes no value, so nothing in flight sees it.
 
 A CONTROL write therefore changes SIGN for the records in flight in the free
-order, and the enables at W exactly.
+order, and the enables at W exactly. Accesses are performed one at a time, so
+every write that follows a lock write is performed at a later edge and meets the
+lock.
+
+
+Configuration lock
+------------------
+
+Once software has set up the checks, a stray write (a corrupted pointer, a
+runaway loop) could switch fault kinds off, widen the area window or raise the
+limit while the block goes on looking healthy. From release 1.4 software can
+lock the configuration. A write to LOCK with bit 0 set sets the lock at its W,
+and from then on the six configuration registers keep their values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access while the lock is set
+     - Outcome
+   * - Write to CONTROL, AREA_MIN, AREA_MAX or TOLERANCE
+     - Acknowledged like any other write. The register keeps its value, and the
+       checks go on with it.
+   * - Write to SEED
+     - Acknowledged. SEED keeps its value, and the LFSR is not loaded and goes
+       on stepping from its state.
+   * - Write to FREEZE_LIMIT
+     - Acknowledged. FREEZE_LIMIT keeps its value, and freeze control keeps the
+       limit that it applies.
+   * - Write to COMMAND
+     - Freeze clear and log re-arm act as without the lock.
+   * - Write to LOCK
+     - Changes nothing. The lock stays set.
+   * - Every read
+     - Unchanged.
+
+Only a clk reset clears the lock. LOCK is a clk-domain register like the others,
+so it takes its reset value from E3 of a reset of ``rst_n`` (section Resets). No
+write clears it, and a cfg reset leaves it set.
+
+A clk reset clears the configuration and the lock together, so software sets up
+and locks again after every clk reset. If a reset falls between software's
+setup writes and its lock write, the lock write sets the lock over the reset
+values, and a repeated setup write is acknowledged and refused. With SIGN = 1
+intended, every record then fails the sign check and ``freeze`` rises in every
+frame. With SIGN = 0 intended, the area window stays wide open and nothing shows
+it. Only another clk reset clears this state. The Alfonsino-WMV design review,
+finding 15, gives the case. Software therefore locks in this order.
+
+1. Write CONTROL, AREA_MIN, AREA_MAX, TOLERANCE, SEED and FREEZE_LIMIT, with the
+   undefined bits 0.
+2. Write 0x00000001 to LOCK.
+3. Read back the six registers and LOCK. Undefined bits read 0, so each of the
+   six must read exactly the word written, and LOCK must read 0x00000001.
+4. On a mismatch, have the chip's reset controller pulse ``rst_n`` for at least
+   the minimum low time (section Resets), and start again at step 1.
+
+A lock write acknowledged between the fall of ``rst_n`` and the end of the clk
+reset may have been erased (section Where requests meet). The read-back of LOCK
+finds this case too.
+
+Releases 1.0 and 1.1 read 0 at 0x0C and ignore writes to it, so software for
+release 1.4 runs on them unlocked. It tells the releases apart by the revision
+in ID, and takes the read-back of LOCK as a mismatch only at revision 2 or
+later. On an earlier revision LOCK always reads 0.
 
 
 Resets
@@ -599,14 +684,15 @@ Here an input is a beat, a record, the clk side performing a register access, or
 
 A clk reset (``rst_n``) clears the pipelines, both slots, the frame tag and last
 good tile index, both count banks, the log, ``freeze``, ``fault``, the LFSR, every
-configuration register and the clk side of the register port. A request raised on
-the cfg_clk side during a clk reset waits, and is performed at D3 at the
-earliest.
+configuration register, the configuration lock and the clk side of the register
+port. A request raised on the cfg_clk side during a clk reset waits, and is
+performed at D3 at the earliest.
 
 A cfg reset (``cfg_rst_n``) clears the cfg_clk side of the port. The request level
 falls, and ``reg_ack`` and ``reg_rdata`` are 0. The clk domain is untouched apart
-from the port's handshake, which returns to idle. The port is idle at D3, so a
-``reg_req`` sampled high at D3 starts an access there.
+from the port's handshake, which returns to idle, so the configuration lock stays
+as it was. The port is idle at D3, so a ``reg_req`` sampled high at D3 starts an
+access there.
 
 Each reset pin must stay low for at least four ``cfg_clk`` periods plus four
 ``clk`` periods, alone or together with the other, and both clocks must run
@@ -689,3 +775,68 @@ Where requests meet
      - No ``reg_ack`` is given for it, and it may or may not have been performed.
    * - A COMMAND write with both bits set
      - Both act at W.
+   * - A clk reset between the setup writes and the lock write
+     - The lock holds the reset values, and repeated setup writes are refused.
+       Software finds this by reading back (section Configuration lock).
+
+
+Revision of each build
+----------------------
+
+The revision in ID gives the release of the function that a build carries. The
+grade and the production layout were laid out anew with release 1.1's function,
+so they carry revision 1 although they came with releases 1.2 and 1.3. With
+``LANES`` = 2, ID reads 0x574D5602 at revision 0, 0x574D5612 at revision 1 and
+0x574D5622 at revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 12 12 12
+
+   * - Level
+     - Build
+     - Released in
+     - Function
+     - Revision
+   * - ``wmv_asap7``
+     - ASAP7, 1.06 GHz
+     - 1.0
+     - 1.0
+     - 0
+   * - ``wmv_ihp``
+     - IHP SG13G2, 175 MHz
+     - 1.0
+     - 1.0
+     - 0
+   * - ``wmv_asap7_eco``
+     - ASAP7, ECO on release 1.0's layout
+     - 1.1
+     - 1.1
+     - 1
+   * - ``wmv_ihp_eco``
+     - IHP SG13G2, ECO on release 1.0's layout
+     - 1.1
+     - 1.1
+     - 1
+   * - ``wmv_asap7_1200``
+     - ASAP7 1.2 GHz grade
+     - 1.2
+     - 1.1
+     - 1
+   * - ``wmv_ihp_spares``
+     - IHP SG13G2 production layout with spare cells
+     - 1.3
+     - 1.1
+     - 1
+   * - ``wmv_ihp_spares_eco``
+     - IHP SG13G2 production layout, metal-only ECO
+     - 1.4
+     - 1.4
+     - 2
+
+The customer's hand-off is one RTL for both kits, and the release 1.4 patches
+are the same for both and are tested on their own. Only the IHP production
+layout has spare cells, so only it takes them in release 1.4, as a change in
+the metal and via layers alone. The ASAP7 builds take them in a later release
+as an ordinary ECO on their released layouts, and until then they carry
+revision 1. Software reads ID to learn whether a block has the lock.

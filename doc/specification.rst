@@ -16,8 +16,11 @@ latencies in cycles. A faster ASAP7 grade takes release 1.1 of the RTL to
 1.2 GHz with the same latencies (section ASAP7 1.2 GHz grade). An IHP
 production layout places release 1.1 anew in release 1.0's outline, with spare
 cells for later metal-only fixes (section IHP production layout with spare
-cells). The ports and registers, and every rule that can be seen at them, are
-given in the Alfonsino-WMV interface.
+cells). Release 1.4 adds a configuration lock, which the production layout takes
+as a change in its metal and via layers alone (sections "Configuration lock
+(release 1.4)" and "Metal-only ECO on the IHP production layout (release 1.4)").
+The ports and registers, and every rule that can be seen at them, are given in
+the Alfonsino-WMV interface.
 
 
 Function
@@ -89,7 +92,8 @@ Units
      - Two count banks, ``fault``, ``freeze``, first-fault log
    * - Register file
      - ``wmv_register_file``
-     - Configuration and status registers, clk side of the register port
+     - Configuration and status registers, the configuration lock from release
+       1.4, clk side of the register port
    * - Register port
      - ``wmv_register_port``
      - cfg_clk side of the register port
@@ -1334,12 +1338,192 @@ then the one that sign-off times.
 Later metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~
 
-The metal-only ECO that this layout prepares for is a later level,
-``wmv_ihp_spares_eco``. It starts from this level's final database and keeps
-its base layers (the same cells in the same places, fill cells included),
-ports, pins, pin order, outline and clock tree. It makes its change from spare
-cells only, reads each spare's place and ties from the inventory, and reroutes
-only the nets that it touches.
+The metal-only ECO that this layout prepares for is level
+``wmv_ihp_spares_eco`` of release 1.4 (section "Metal-only ECO on the IHP
+production layout (release 1.4)"). It starts from this level's final database
+and keeps its base layers (the same cells in the same places, fill cells
+included), ports, pins, pin order, outline and clock tree. It makes its change
+from spare cells only, reads each spare's place and ties from the inventory,
+and reroutes only the nets that it touches.
+
+
+Configuration lock (release 1.4)
+--------------------------------
+
+Once software has set up the checks, one stray write to CONTROL or FREEZE_LIMIT
+(a corrupted pointer, a runaway loop) can switch fault kinds off or raise the
+limit, and the block goes on looking healthy. Release 1.4 lets software lock the
+configuration. The Alfonsino-WMV interface, sections Registers and
+Configuration lock, gives the rules.
+
+* LOCK is a register of its own at word address 0x0C, which releases 1.0 and
+  1.1 leave unmapped. A write with bit 0 set sets the lock, and a write with bit
+  0 clear does nothing. Bit 0 reads the lock, and the other bits read 0.
+* While the lock is set, a write to CONTROL, AREA_MIN, AREA_MAX, TOLERANCE,
+  SEED or FREEZE_LIMIT is acknowledged and changes nothing. SEED's load of the
+  LFSR and the load of freeze control's limit are refused with the register.
+  COMMAND acts as before, and every read is unchanged.
+* The lock takes effect at the clk edge W of its write, and every write
+  performed at a later edge meets it.
+* Only ``rst_n`` clears the lock, through its synchronizer like every clk
+  register. No write clears it, and ``cfg_rst_n`` leaves it set.
+* ID reads 0x574D5622 (revision 2), and from release 1.4 software writes 0 to
+  every bit that a register does not define.
+
+A lock bit in COMMAND was rejected. Nothing in releases 1.0 and 1.1 asks a
+driver to write COMMAND's undefined bits as 0, so a driver that writes all ones
+there would lock a release 1.4 block unseen (the Alfonsino-WMV design review,
+finding 16).
+
+A ``rst_n`` reset between software's setup writes and its lock write leaves the
+lock holding the reset values, and repeated setup writes are refused. Software
+therefore locks, reads back the six registers and LOCK, and on a mismatch has
+the chip's reset controller pulse ``rst_n`` and starts again (the
+Alfonsino-WMV design review, finding 15). The Alfonsino-WMV interface, section
+Configuration lock, gives the sequence.
+
+Everything else is release 1.1's, with ``LANES`` = 2 and latencies of 10 and 8
+cycles. On releases 1.0 and 1.1, 0x0C reads 0 and ignores writes, so software
+for release 1.4 runs on them unlocked and tells them apart by ID.
+
+The change is one register in the register file, on ``clk`` with the
+synchronous reset. The lock gates the six registers' write enables at their
+source, before they reach the registers' clock-gate enables and the
+``seed_write`` and ``limit_write`` outputs to the sampler and freeze control.
+The read select gains LOCK, and ID's revision changes in bits 4 and 5 only.
+Release 1.4 is a further set of patches to the RTL, the model and the
+testbench, applied on top of release 1.1's patched copy. The patches are the
+same for both kits, and the bench and the model run them on their own. Only the
+IHP production layout takes them in release 1.4. The ASAP7 builds take them in
+a later release as an ordinary ECO, and the Alfonsino-WMV interface, section
+Revision of each build, lists the revision that each build carries.
+
+
+Metal-only ECO on the IHP production layout (release 1.4)
+---------------------------------------------------------
+
+The IHP chip's next revision takes the lock by changing metal and via masks
+only. The change is a level of its own, ``wmv_ihp_spares_eco``, made from the
+final database of the production layout (``wmv_ihp_spares``), which is built
+from committed files in the same make. The released levels do not change. Every
+new gate is a spare gate, and the lock register is a ``clk`` spare flop, which
+is already on the clock tree and in a scan chain. Its synchronous reset goes
+through its ``D`` logic, because its reset pin stays tied inactive (section
+Spare flops). The spare flop keeps its instance name, since names are not in
+the masks.
+
+The level is signed off with the locked limits of ``wmv_ihp``. Its synthesized
+netlist is the synthesized 1.4 RTL, and equivalence proves the ECO's netlist
+against it. Setup and hold pass in both modes, and hold keeps at least 6 ps
+beyond the 50 ps uncertainty with the metal fill counted (``make fill-timing``
+on the ECO's layout). The hand-off views are rebuilt from the ECO's layout and
+must pass the drop-in check against the production layout's views.
+
+Masks that change and masks held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layers stay as they are, with the same cells in the same places and
+the fill cells too. Five metal and via layers are always held, because they
+carry the cells' pins and rails and the power grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - In the ECO
+   * - Base layers, up to the contacts
+     - Held
+   * - Metal1
+     - Held. It carries the cells' pins and the rails. The Via1 pads sit
+       inside the cells' Metal1 pins, so a pin is freed from its tie or
+       connected to a new net from Via1 upwards.
+   * - Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - May change. These six masks are the aim.
+   * - Via4, Metal5
+     - Held if the route allows. If it needs them, the ECO's run record names
+       the nets and the reason.
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - Held. They carry the power grid.
+
+The masks that change are the stack's layers outside the held set, and the
+integration notes name them. The router would otherwise move neighbouring wires
+and the clock trunks on every layer, so the unchanged nets are held as fixed
+wiring in a session of their own, only the changed nets are routed, and their
+wiring is spliced into the production layout's database. The GDS metal fill is
+drawn per layer from that layer's shapes. On a held layer it stays as it was,
+and on a changed layer it is made again.
+
+How the patch is mapped onto spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes the patch. The 1.4 RTL is synthesized, its changed cones are
+compared with the production netlist, and the difference is mapped onto the
+spare kinds (NAND2, NOR2, inverter, AOI21, AOI22, OAI21, MUX2, XOR2, XNOR2 and
+the buffer). Each gate goes onto a free spare near its drivers and loads. A
+group holds one gate of each kind, so a gate may take another kind with an
+input tied (a mux with one data input low is an AND).
+
+We expect 20 to 25 gates in four to six groups near the register file.
+
+* The lock register's set and reset, 2 to 3 gates.
+* The write and read decode of 0x0C, about 6.
+* The six write enables, 1 to 2 gates each.
+* The read of LOCK and ID's bits 4 and 5, about 6.
+
+A used spare's unused inputs stay on its own group's tie nets. The mapping table
+(function, spare instance, group, nets) is generated and committed with its
+generator. The spare inventory then marks each spare used or free for the next
+fix, and the spare check on the ECO's layout compares the used spares with the
+mapping table.
+
+.. the mapping and endpoint tables follow from the ECO run
+
+Touched endpoints and their budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before mapping, every endpoint whose cone the change touches is listed with its
+setup slack at the slow corner, with the metal fill counted. These are the
+register file's configuration registers and their clock-gate enables, the lock
+register, freeze control's threshold gate, the sampler's LFSR (``seed_write``
+feeds every bit) and the read data. Each endpoint is budgeted at the cost of the
+spares put in series on its path (section Cost of using a spare).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Spare on the path, slow corner
+     - Cost
+   * - Drive-2 gate in the nearest group
+     - 0.41 ns
+   * - Drive-1 gate in the nearest group
+     - 0.54 ns
+   * - Gate from the next group
+     - 0.8 to 1 ns
+
+The inventory's slack listing cannot serve for this. It leaves out the fill,
+about 0.21 ns at the slow corner, and names only the units below 0.45 ns. An
+enable endpoint at 0.60 ns without the fill that takes a drive-1 spare ends at
+0.60 - 0.21 - 0.54 = -0.15 ns (the Alfonsino-WMV design review, finding 17).
+Freeze control, whose threshold gate the limit enable opens, is listed at
+0.326 ns without the fill, so its endpoints are taken one by one. The ECO's run
+record gives each touched endpoint's slack before and after the change.
+
+What a metal-only change cannot do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No cell is added, removed, moved or resized. Every new function comes from a
+  spare, and timing closes with spares, spare buffers and routing alone.
+* No delay cell can be added. A new short path, such as the lock register's
+  feedback or the enables, gets its fast-corner hold from its route, a spare
+  buffer or a spare gate in its path.
+* No diode can be added. A long new net that breaks an antenna rule is mended by
+  the nearest group's spare diode or by a layer change in its route.
+* The clock tree cannot change. The lock register is a spare flop that already
+  has its clock, and no clock gate can be added for it.
+* Pins, rails and the power grid cannot change, since Metal1 and the top metals
+  are held.
 
 
 Verification
@@ -1408,6 +1592,14 @@ final netlists and under its mutants.
        enables, and writes of FREEZE_LIMIT (lowered and raised), freeze clear and
        log re-arm with one fault aimed at each clk edge around W. Each part must
        meet checks in flight, or see both outcomes of the aimed fault.
+   * - lock
+     - Release 1.4 only. Each of the six configuration registers written before
+       and after the lock (SEED's LFSR load and the limit's load included),
+       COMMAND under the lock, LOCK read and written with bit 0 clear, ID,
+       all-ones writes to COMMAND and to 0x0C, a ``rst_n`` reset clearing the
+       lock in traffic and falling between setup and lock, and ``cfg_rst_n``
+       leaving it set. In release 1.4 the resets and reset_sweep runs take lock
+       writes as well.
    * - saturation
      - One frame of 2^24 + 8 cycles, each with a record fault and two pixel
        faults. The frame-fault count saturates and meets a limit of 2^24 - 1,
