@@ -62,6 +62,8 @@ lock-synth: lock-src
 # MAPPING AND ROUTE
 # The mapping takes the free spares nearest to each gate's nets. A spare whose open output the router cannot
 # reach without Metal1 is left out, and the mapping is made again, for a few rounds at most.
+# Under LEVEL=wmv_ihp_spares_eco the layout flow names these files too, so they are made from the base level.
+ifeq ($(LEVEL),$(LOCK_BASE))
 $(LOCK_STAGE_DIR)/eco.md5: $(LOCK_START_DIR)/wmv.gds FORCE
 	$(call write_stamp,$(LOCK_START_DIR)/wmv.def $(LOCK_START_DIR)/wmv.v $(LOCK_INVENTORY) $(COMMON) \
 	  flow/$(LOCK_BASE)/route.tcl flow/scripts/eco_spare_map.py flow/scripts/eco_metal.tcl flow/scripts/eco_hold.tcl \
@@ -89,6 +91,7 @@ $(LOCK_STAGE_DIR)/eco.odb: $(LOCK_STAGE_DIR)/eco.md5
 	cat $(LOCK_REPORT_DIR)/eco_slack.rpt
 
 lock-stage: $(LOCK_STAGE_DIR)/eco.odb
+endif
 
 # The committed mapping table is the one that the stage writes.
 lock-mapping-check: $(LOCK_STAGE_DIR)/eco.odb
@@ -102,6 +105,7 @@ lock-mapping-commit: $(LOCK_STAGE_DIR)/eco.odb
 # comes out the same on a held layer and anew on a changed one.
 LOCK_FILL_SETTINGS := flow/$(LOCK_BASE)/fill.toml
 
+ifeq ($(LEVEL),$(LOCK_BASE))
 $(LOCK_FINAL_DIR)/final.md5: $(LOCK_STAGE_DIR)/eco.odb FORCE
 	$(call write_stamp,$(LOCK_STAGE_DIR)/eco.def $(COMMON) flow/$(LOCK_BASE)/route.tcl flow/$(LOCK_BASE)/gds.tcl \
 	  flow/scripts/final.tcl flow/scripts/merge_gds.py $(LOCK_FILL_SETTINGS) flow/scripts/metal_fill.py,$(LOCK_LEVEL))
@@ -114,6 +118,7 @@ $(LOCK_FINAL_DIR)/wmv.gds: $(LOCK_FINAL_DIR)/final.md5
 	  > $(LOCK_LOG_DIR)/metal_fill.log 2>&1 || { tail -20 $(LOCK_LOG_DIR)/metal_fill.log; rm -f $@; exit 1; }
 
 lock-layout: $(LOCK_FINAL_DIR)/wmv.gds
+endif
 
 # VIEWS
 # Built and checked as the base level's, from the ECO's final layout, under the new level's name.
