@@ -59,6 +59,7 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include eco/eco.mk
 -include eco/lock.mk
 -include eco/lock_scripts.mk
+-include eco/lock_picture.mk
 -include checks/drop_in.mk
 -include checks/spares.mk
 
