@@ -10,7 +10,7 @@ import sys
 # ACCESS VIAS
 # Metal1 is held, so every Via1 of a routed net must leave the layer's shapes as they were: at a pin that had a
 # via before the change, the via goes back to that place and kind; at a pin that had none, it takes a kind and
-# place whose Metal1 lies inside the pin. A short Metal2 jog joins it to the router's wire.
+# place whose Metal1 lies inside the pin. A Metal2 patch over both landings joins it to the router's wire.
 def read_lef_rects(paths):
     vias = {}
     pins = collections.defaultdict(list)
@@ -43,8 +43,31 @@ def read_lef_rects(paths):
     return vias, pins, sizes
 
 
-# A jog longer than this (DEF units) may cross another net's Metal2, so the router's via stays.
-JOG_LIMIT = 700
+# A patch wider than this (DEF units) may reach another net's Metal2, so the router's via stays.
+PATCH_LIMIT = 700
+
+WIRE_WIDTH = 200                         # Metal2 wire width and twice its end extension, DEF units
+
+
+def metal2_box(vias, kind, point, dbu):
+    x1, y1, x2, y2 = (round(v * dbu) for v in vias[kind]["Metal2"])
+    return (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
+
+
+def segment_end(entry, point):
+    # The far end of the shortest Metal2 segment of the net that ends at the point.
+    ends = []
+    for x1, y1, x2, y2 in re.findall(r"Metal2 \( (\d+) (\d+) \) \( (\d+|\*) (\d+|\*) \)", entry):
+        a = (int(x1), int(y1))
+        b = (int(x1 if x2 == "*" else x2), int(y1 if y2 == "*" else y2))
+        if a == point:
+            ends.append(b)
+        elif b == point:
+            ends.append(a)
+    if not ends:
+        return None
+    return min(ends, key=lambda end: abs(end[0] - point[0]) + abs(end[1] - point[1]))
+
 
 VIA_STATEMENT = re.compile(r"^(\s*(?:\+ ROUTED|NEW) )Metal1 \( (\d+) (\d+) \) (Via1\w*)(.*)$")
 
@@ -68,7 +91,7 @@ def fix_vias(name, entry, components, vias, pins, sizes, dbu, start_vias):
         shapes[(inst, pin)] = pin_rects(components[inst], pin, pins, sizes, dbu)
     counts = collections.Counter()
     lines = []
-    jogs = []
+    patches = []
     for line in entry.split("\n"):
         match = VIA_STATEMENT.match(line)
         if not match:
@@ -81,7 +104,7 @@ def fix_vias(name, entry, components, vias, pins, sizes, dbu, start_vias):
             sys.exit("eco_splice: the Via1 of %s at %s lies on %d of its pins" % (name, point, len(owners)))
         rects = shapes[owners[0]]
         before = [(place, kind) for place, kind in start_vias if inside(place, rects)]
-        before = [item for item in before if abs(item[0][0] - point[0]) + abs(item[0][1] - point[1]) <= JOG_LIMIT]
+        before = [item for item in before if abs(item[0][0] - point[0]) + abs(item[0][1] - point[1]) <= PATCH_LIMIT]
         if before:
             target = min(before, key=lambda item: abs(item[0][0] - point[0]) + abs(item[0][1] - point[1]))
             counts["kept" if target == (point, via) else "restored"] += 1
@@ -108,14 +131,25 @@ def fix_vias(name, entry, components, vias, pins, sizes, dbu, start_vias):
         (tx, ty), kind = target
         lines.append("%sMetal1 ( %d %d ) %s%s" % (head, tx, ty, kind, tail))
         if (tx, ty) != point:
-            if tx != point[0]:
-                jogs.append("      NEW Metal2 ( %d %d ) ( %d * )" % (point[0], point[1], tx))
-            if ty != point[1]:
-                jogs.append("      NEW Metal2 ( %d %d ) ( * %d )" % (tx, point[1], ty))
+            # One Metal2 rectangle over both landings and the router's first Metal2 segment from its via, with the
+            # Via2 at that segment's far end: a smaller patch leaves notches and slivers beside the wire.
+            boxes = [metal2_box(vias, via, point, dbu), metal2_box(vias, kind, (tx, ty), dbu)]
+            far = segment_end(entry, point)
+            if far is not None:
+                half = WIRE_WIDTH // 2
+                boxes.append((min(point[0], far[0]) - half, min(point[1], far[1]) - half,
+                              max(point[0], far[0]) + half, max(point[1], far[1]) + half))
+                for cut in re.findall(r"Metal2 \( %d %d \) (Via2\w*)" % far, entry):
+                    boxes.append(metal2_box(vias, cut, far, dbu))
+            left = min(b[0] for b in boxes) - tx
+            bottom = min(b[1] for b in boxes) - ty
+            right = max(b[2] for b in boxes) - tx
+            top = max(b[3] for b in boxes) - ty
+            patches.append("      NEW Metal2 ( %d %d ) RECT ( %d %d %d %d )" % (tx, ty, left, bottom, right, top))
     text = "\n".join(lines)
-    if jogs:
+    if patches:
         end = text.rstrip().rfind(";")
-        text = text[:end].rstrip() + "\n" + "\n".join(jogs) + " ;" + text[end + 1:]
+        text = text[:end].rstrip() + "\n" + "\n".join(patches) + " ;" + text[end + 1:]
     return text, counts
 
 
