@@ -94,7 +94,7 @@ needs no allowance beyond balancing the engine's registers to the block's
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the reference port register
+   * - Clock arrival at each corner's reference port register
      - ASAP7
      - IHP SG13G2
    * - ``clk``, slow corner, late
@@ -300,8 +300,9 @@ ones.
        on ASAP7 and 2% higher on IHP
    * - SDC, ``func`` and ``shift``
      - The block constraints with every number resolved. Each port delay holds
-       the clock arrival at the reference port register, late at the slow corner
-       for ``-max`` and early at the fast corner for ``-min``.
+       the clock arrival at a reference port register, found at each corner
+       separately: the late arrival at the slow corner's register for
+       ``-max``, and the early arrival at the fast corner's for ``-min``.
      - Setup at the fast corner and hold at the slow corner read the other
        corner's arrival, up to 0.9 ns optimistic on IHP outputs
    * - Pin order (``wmv_pins.csv``)
@@ -410,7 +411,7 @@ delays.
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Clock arrival at the reference port register
+   * - Clock arrival at each corner's reference port register
      - ASAP7 1.06 GHz
      - ASAP7 1.2 GHz grade
    * - ``clk``, slow corner, late
@@ -517,8 +518,8 @@ Drop-in
 * The integration SDC holds the same clocks, uncertainties, case analysis,
   driver, load, derates and exceptions, and every port budget is the same once
   each file's clock arrival is taken out.
-* The clock arrives later at the reference port register (next section), so the
-  port delays themselves differ. A chip that timed its ports with release 1.1's
+* The clock arrives later at the reference port registers (next section), so
+  the port delays themselves differ. A chip that timed its ports with release 1.1's
   SDC must take the new one.
 
 Clock arrival
@@ -534,7 +535,7 @@ latency of 1.39 ns at the slow corner after the tree, and with them 1.82 ns
    :header-rows: 1
    :widths: 44 28 28
 
-   * - Clock arrival at the reference port register
+   * - Clock arrival at each corner's reference port register
      - Release 1.1
      - Production layout
    * - ``clk``, slow corner, late
@@ -576,9 +577,9 @@ in chain 7.
 place, clock, chain, position in the chain and tie nets, as ``make
 spare-inventory`` writes it from the final layout. A fix that uses a spare
 adds about 0.45 ns at the slow corner, and twice that when the next group's
-cell is used. ``runs/spares/wmv_ihp_spares_slack.txt`` lists the five units
-whose worst slow-corner setup slack is below that (the lanes, the fold check,
-the freeze control and the CRC check), without the fill.
+cell is used. ``runs/spares/wmv_ihp_spares_slack.txt`` lists the six units
+whose worst slow-corner setup slack with the metal fill is below that (the
+lanes, the fold check, freeze control, the CRC check and the record intake).
 
 Fill in timing
 ~~~~~~~~~~~~~~
@@ -627,6 +628,234 @@ What differs
    * - Liberty views
      - 4,020 arcs per corner
      - the same pins and arcs
+
+Release 1.4: configuration lock on the production layout
+--------------------------------------------------------
+
+Release 1.4 adds the configuration lock, register LOCK at 0x0C, and sets the
+revision in ID to 2 (Alfonsino-WMV interface, section Configuration lock). On
+IHP it comes as level ``wmv_ihp_spares_eco``, a change to the production
+layout's metal and via masks alone, made from its spare cells. Every cell keeps
+its master and place, and the pins, outline and clock tree are the production
+layout's, so the block replaces ``wmv_ihp_spares`` in the chip's floorplan
+without a change there. ``make lock-views`` builds and checks its views, which
+are committed under ``views/wmv_ihp_spares_eco`` and
+``constraints/integration/wmv_ihp_spares_eco``.
+
+The figures in this section come from the ECO at commit fcf979d (runs
+``lock_stage``, ``lock_held_layers``, ``lock_frozen`` and ``lock_endpoints``)
+and from the first whole sign-off of the level (run ``lock_signoff_try``). The
+release run has not been made yet.
+
+Masks that change
+~~~~~~~~~~~~~~~~~
+
+Six masks change, and the chip's next revision needs new ones for them alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Mask
+     - GDS layer
+     - Polygons that differ
+   * - Via1
+     - 19
+     - 19
+   * - Metal2
+     - 10
+     - 305
+   * - Via2
+     - 29
+     - 179
+   * - Metal3
+     - 30
+     - 161
+   * - Via3
+     - 49
+     - 95
+   * - Metal4
+     - 50
+     - 177
+
+Every other mask is the production layout's: the base layers, Metal1, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Compared with the production
+layout's GDS over every datatype, each of these metal and via masks is
+unchanged, its metal fill included (``make lock-held-layers``). The changes lie
+in one area at the south edge, from x = 698 to 929 um and from y = 5 to 325 um,
+and the counts above include the metal fill drawn again around them.
+
+Sign-off's frozen check counts a new Via1 as a change to Metal1 even where its
+pad lies inside a cell's Metal1 pin, and so it fails Metal1 on the 18 new Via1
+of the change. The mask comparison above shows Metal1 unchanged. The item
+stands in sign-off's pending list as a tool item.
+
+Lock and software sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to LOCK with bit 0 set sets the lock. From then on a write to CONTROL,
+AREA_MIN, AREA_MAX, TOLERANCE, SEED or FREEZE_LIMIT is acknowledged and changes
+nothing, while COMMAND and every read act as before. Only a clk reset clears
+the lock, and ``cfg_rst_n`` leaves it set, so the chip's reset controller must
+let software pulse the block's ``rst_n``.
+
+A ``rst_n`` reset that falls between the setup writes and the lock write
+returns the six registers to their reset values, and the lock write then locks
+these in. The repeated setup writes are acknowledged and refused, and only
+another ``rst_n`` pulse clears the state (Alfonsino-WMV design review, finding
+15). Software therefore sets up the block in this order once both resets have
+ended.
+
+1. Read ID for the revision.
+2. Write CONTROL, AREA_MIN, AREA_MAX, TOLERANCE, SEED and FREEZE_LIMIT, with
+   every undefined bit 0.
+3. Write 0x00000001 to LOCK.
+4. Read back the six registers and LOCK. Each of the six must read exactly the
+   word written. LOCK must read 0x00000001 at revision 2 or later. A block at
+   revision 0 or 1 reads 0 there, and that is not a mismatch.
+5. On a mismatch, have the reset controller pulse ``rst_n`` for at least the
+   minimum reset length (section Clocks and resets), and start again at step
+   2 once the reset has ended.
+
+Revision of each build
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``LANES`` = 2, ID reads as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 54 14
+
+   * - Revision
+     - ID
+     - Levels
+     - Lock
+   * - 0
+     - 0x574D5602
+     - ``wmv_asap7``, ``wmv_ihp``
+     - no
+   * - 1
+     - 0x574D5612
+     - ``wmv_asap7_eco``, ``wmv_ihp_eco``, ``wmv_asap7_1200``,
+       ``wmv_ihp_spares``
+     - no
+   * - 2
+     - 0x574D5622
+     - ``wmv_ihp_spares_eco``
+     - yes
+
+The ASAP7 builds take the lock in a later release as an ordinary ECO, and carry
+revision 1 until then (Alfonsino-WMV interface, section Revision of each build).
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The lock takes 15 of the 702 spares, all in groups 05, 06 and 15 beside the
+register file. ``runs/spares/wmv_ihp_spares_eco.csv`` marks every spare used or
+free, as ``make spare-inventory`` writes it from the ECO's layout, and
+``runs/spares/wmv_ihp_spares_eco_mapping.csv`` gives each used spare's function
+and nets (specification, section "Metal-only ECO on the IHP production layout
+(release 1.4)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Kind
+     - Cell
+     - Used
+     - Free
+   * - Scan flop on ``clk``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 49
+   * - Scan flop on ``cfg_clk``
+     - ``sg13g2_sdfrbp_1``
+     - 0
+     - 2
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 3
+     - 47
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+     - 48
+   * - Inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - 48
+   * - AOI21
+     - ``sg13g2_a21oi_2``
+     - 2
+     - 48
+   * - AOI22
+     - ``sg13g2_a22oi_1``
+     - 0
+     - 50
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 49
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 2
+     - 48
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 2
+     - 48
+   * - XNOR2
+     - ``sg13g2_xnor2_1``
+     - 0
+     - 50
+   * - Buffer
+     - ``sg13g2_buf_8``
+     - 0
+     - 50
+   * - Antenna diode
+     - ``sg13g2_antennanp``
+     - 0
+     - 50
+
+Every group keeps its tie cells, and the used spares' unused inputs stay on
+their own group's ties. A later fix near the register file should note three
+points.
+
+* Group 05 has no free gate left but its AOI22, XNOR2 and buffer. Group 06
+  has used its inverter, NAND2 and MUX2, and group 15 its NAND2, AOI21, NOR2
+  and XOR2.
+* ``spare_15_mux2`` is listed free, but the router found no access to its
+  output without changing Metal1.
+* The slack listing beside the inventory
+  (``runs/spares/wmv_ihp_spares_eco_slack.txt``) counts the metal fill and
+  names 7 of the 13 units below the 0.45 ns cost of one spare. The register
+  file is new among them, at 0.294 ns (``read_data[4]``, through its new
+  XOR2).
+
+The lock register is ``spare_05_flop``, at position 89 of chain 1. It keeps its
+place, so the chains keep their lengths. In capture that bit now takes the
+lock's next state instead of a tied 0, so the chip's test patterns must be made
+from the ECO's netlist.
+
+Timing and views
+~~~~~~~~~~~~~~~~
+
+* The clock tree is the production layout's, and the integration SDC carries
+  the same ``clk`` arrivals (2.194 ns late at the slow corner, 0.813 ns early
+  at the fast corner). The ``cfg_clk`` arrival at the slow corner is 0.659 ns
+  against 0.662 ns, so the register port's ``-max`` delays move by 3 ps. The
+  header names other reference registers at the same ``clk`` arrivals.
+* The LEF holds the same lines as the production layout's, antenna areas
+  included, in another order. The Liberty views have the same pins and arcs.
+* Sign-off reads +0.272 ns of setup at the slow corner and +0.086 ns of hold at
+  the fast corner without the fill, as for the production layout, and
+  74.09 mW on the workload. These come from run ``lock_signoff_try``, which
+  timed an earlier route of the same mapping.
+* At the endpoints that the change touches, setup with the fill keeps at least
+  0.257 ns and hold at least 0.239 ns. The whole layout's figures with the fill
+  come with the release run.
+
 
 Known limits
 ------------

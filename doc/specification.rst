@@ -1428,23 +1428,44 @@ carry the cells' pins and rails and the power grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 42 34
 
    * - Layers
      - In the ECO
+     - Result
    * - Base layers, up to the contacts
      - Held
+     - Unchanged. No cell added, removed, resized or moved, fill cells
+       included.
    * - Metal1
      - Held. It carries the cells' pins and the rails. The Via1 pads sit
        inside the cells' Metal1 pins, so a pin is freed from its tie or
        connected to a new net from Via1 upwards.
+     - Mask unchanged.
    * - Via1, Metal2, Via2, Metal3, Via3, Metal4
      - May change. These six masks are the aim.
+     - Changed, all six.
    * - Via4, Metal5
      - Held if the route allows. If it needs them, the ECO's run record names
        the nets and the reason.
+     - Mask unchanged. No net needed them.
    * - TopVia1, TopMetal1, TopVia2, TopMetal2
      - Held. They carry the power grid.
+     - Mask unchanged.
+   * - Metal1 as sign-off's frozen check reads it
+     - The check counts every new Via1 as a Metal1 change, wherever its pad
+       lies.
+     - Fails on 18 new Via1, each inside its cell's pin. Listed in sign-off's
+       pending list as a tool item.
+
+The results come from the ECO run at commit fcf979d (runs ``lock_stage``,
+``lock_held_layers`` and ``lock_frozen``). We compare each held mask of the
+ECO's GDS with the production layout's, every datatype merged over the
+hierarchy (``make lock-held-layers``), and the difference is empty on all seven.
+The same comparison finds every one of the six routed layers changed, and its
+self-test, which is given Metal2 as a held layer, fails as it must. Every
+change lies in one area at the south edge, from x = 698 to 929 um and from
+y = 5 to 325 um.
 
 The masks that change are the stack's layers outside the held set, and the
 integration notes name them. The router would otherwise move neighbouring wires
@@ -1477,7 +1498,66 @@ generator. The spare inventory then marks each spare used or free for the next
 fix, and the spare check on the ECO's layout compares the used spares with the
 mapping table.
 
-.. the mapping and endpoint tables follow from the ECO run
+The ECO used 14 spare gates and the lock register's flop, in three groups
+beside the register file (05, 06 and 15). That is fewer than the estimate, for
+two reasons.
+
+* The patch reads decode nets that the production netlist already has: the
+  NAND of address bits 1 and 0 (``_00069_``), the zero decodes of bits 5:4 and
+  1:0 (``_00070_``, ``_00094_``) and the decode of address 0 (``net2091``).
+* The write strobe's write bit is gated once, at pin B of the strobe's driver
+  (``_26616_``), instead of at each of the six enables. Every load of the
+  strobe acts only at the word addresses 0x01 to 0x07, the six locked
+  registers and COMMAND, and the generator checks this by simulating each
+  load's cone at all 64 addresses. The gate passes the write bit when the lock
+  is clear or when address bits 2 to 0 are all set, which holds for COMMAND
+  and for no locked register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Function
+     - Spares (group)
+     - Nets
+   * - Lock register
+     - ``spare_05_flop`` (05)
+     - ``D`` from the hold gates, ``Q`` renamed ``u_register_file.lock`` and
+       still driving its chain, ``Q_N`` the inverted lock. The reset pin stays
+       tied high.
+   * - COMMAND decode
+     - ``mux2`` as an AND (05)
+     - Select ``_00069_``, data address bit 2 and the group's low tie, so the
+       output is a2 & a1 & a0
+   * - Write gate
+     - ``o21ai`` (05), ``inv`` (06)
+     - ``access_write`` & (~lock | COMMAND decode), into the strobe's driver
+   * - LOCK decode (0x0C)
+     - ``nand2``, ``a21oi`` as a NAND, ``nor2`` (15)
+     - Address bits 3 and 2, ``_00070_`` and ``_00094_``
+   * - Lock set
+     - ``nand2`` (05), ``nand2`` (06), ``nor2`` (05)
+     - Write data bit 0, the LOCK decode, the access qualifier ``_00050_``
+       and ``access_write``
+   * - Lock hold and clk reset
+     - ``a21oi``, ``inv`` (05)
+     - The lock while the clk reset synchronizer's output is high, or the
+       set
+   * - LOCK read, bit 0
+     - ``mux2`` (06)
+     - Read data bit 0's ``D``: the released read (``_00276_``), or the lock
+       at 0x0C
+   * - ID revision 2, bits 4 and 5
+     - ``xor2`` (15), ``xor2`` (05)
+     - Read data bits 4 and 5's ``D`` (``_00354_``, ``_00380_``) with the
+       address-0 decode
+
+The generator takes only input nets whose released wiring stays off the held
+layers, so that no new via lands on Via4 or Metal5. On the first round the
+router found no access to the output of ``spare_15_mux2`` without changing
+Metal1, so the stage left that spare out and mapped again. The COMMAND decode
+moved to group 05's mux and the LOCK read to group 06's. The mapping table is
+``runs/spares/wmv_ihp_spares_eco_mapping.csv``, written by ``make lock-stage``.
 
 Touched endpoints and their budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1509,6 +1589,56 @@ enable endpoint at 0.60 ns without the fill that takes a drive-1 spare ends at
 Freeze control, whose threshold gate the limit enable opens, is listed at
 0.326 ns without the fill, so its endpoints are taken one by one. The ECO's run
 record gives each touched endpoint's slack before and after the change.
+
+The mapping touches 30 endpoints. The table gives them by class, with the
+budget taken before mapping and the slack with the fill before and after the
+change (``make lock-endpoints``, run ``lock_endpoints`` at commit fcf979d). The
+run record "Configuration lock: metal-only ECO on the production layout" lists
+each endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 25 10 17 17
+
+   * - Endpoints
+     - Spares in series
+     - Budget
+     - Before, with fill
+     - After, with fill
+   * - Enables of the six registers' clock gates, freeze control's threshold
+       and log gates, ``log_full``, the 16 LFSR bits
+     - ``o21ai_1`` (0.54 ns) and ``inv_2`` (0.41 ns)
+     - 0.95 ns
+     - 0.925 to 2.195 ns
+     - 0.608 to 1.875 ns
+   * - ``freeze_state`` (freeze clear through the same gate)
+     - the same
+     - 0.95 ns
+     - 0.256 ns
+     - 0.257 ns
+   * - Read data bits 0, 4 and 5
+     - ``mux2_2`` (bit 0), ``xor2_1`` (bits 4, 5)
+     - 0.41, 0.54 ns, or 0.8 to 1 ns from the next group
+     - 1.569, 1.380, 1.608 ns
+     - 0.764, 0.294, 0.471 ns
+   * - Lock register ``D``
+     - new path
+     -
+     -
+     - 2.402 ns
+
+The budget flagged ``freeze_state``, which it left at -0.69 ns, and three LFSR
+bits, which it left just below zero. It takes the whole cost off each
+endpoint's worst slack, though only the paths through the write bit carry it.
+The gated endpoints lost 0.13 to 0.33 ns, and ``freeze_state`` kept its worst
+path, which does not pass the gate. The read bits lost more than budgeted,
+0.81 ns for bit 0 and 1.09 and 1.14 ns for bits 4 and 5. Their drivers sit 80
+to 170 um north of their registers, and each spare lies 90 to 250 um from
+both, so both legs are long, as for a spare from the next group. Bit 0 took
+group 06's mux, since group 05's carries the COMMAND decode.
+They keep 0.29 ns and more. At the fast corner every touched endpoint keeps at
+least 0.239 ns of hold with the fill, and the lock register's feedback keeps
+0.290 ns from its route and its two gates.
 
 What a metal-only change cannot do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

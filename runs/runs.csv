@@ -80,3 +80,12 @@ release_1_3,6e40964,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 che
 release_1_3,6e40964,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); final DEF and netlist equal to release_1_2's
 release_1_3,6e40964,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (29 checks with lock and rebuilt views); final DEF and netlist equal to spares_rebuilt's; views checks; every project script passes (spares after 8 stages; drop-in; fill timing; scan flush; reset)
 release_1_3_release,6e40964,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,signoff run --release in the release_1_3 checkout: SIGNOFF PASS (30 checks; record 18 of 18; extra rules left out at a release)
+spares_clock_gate_trial,c6bec1b,wmv_ihp_spares,cts,0.158,0,0.050,,,669367,scratch: each spare flop behind a spare clock gate of its own group (trial scripts committed in 724921a); clk mean latency 2.09 ns against 1.82 ns; skew 0.30 against 0.67 ns; port registers 55 against 171 ps from their mean; 1669 clock buffers against 1527; production layout unchanged
+lock_stage,fcf979d,wmv_ihp_spares_eco,eco,0.1828,0,0.0901,,0,680860,make lock-stage and lock-layout: the lock on 15 spares in groups 05 06 15 (spare_15_mux2 left out: no access to its output without Metal1); 32 nets routed on Metal2 to Metal4 with 41892 held as special wiring; 3956 um of wire; 0 router and 0 antenna violations; Via1 at pins 122 kept 19 restored 17 new inside pins; check-spares-eco 8 passed
+lock_held_layers,fcf979d,wmv_ihp_spares_eco,gds,,,,,,,make lock-held-layers: Metal1 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 masks unchanged (GDS XOR empty); self-test fails on Metal2 as it should (305 polygons); Via1 to Metal4 all changed (19 305 179 161 95 177 polygons)
+lock_frozen,fcf979d,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only frozen on the final layout: 0 cells added removed resized or moved; 33 nets rerouted; layer/Metal1 fails on 18 new Via1 inside the cells' pins (tool item in signoff/pending); every other item passes
+lock_endpoints,fcf979d,wmv_ihp_spares_eco,eco,0.2571,0,0.2390,,,,make lock-endpoints on 30 touched endpoints with fill: freeze_state 0.256 to 0.257; read_data[4] 1.380 to 0.294; LFSR bits 0.925-1.220 to 0.608-1.013; write-enable endpoints lose 0.13-0.33 ns against a 0.95 ns budget
+lock_signoff_try,b45edba,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680860,whole sign-off in the work tree on an earlier route (before the access vias were restored): 28 passed; failed: frozen (24 Metal1 changes); rebuilt (views not yet committed); record (no --record); 74.09 mW; 31378 synthesized cells
+lock_signoff_jog,961c42f,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680860,make lock-signoff-level in the work tree with restored vias joined by Metal2 jogs: routing fails (15 Metal2 spacing; 1 minimum width) and drc fails (M2.b 7; M2.a 1); frozen open (tool item); every other check passes; stopped before its scripts
+lock_phys_patch,961c42f,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only routing drc frozen lvs antenna with one Metal2 rectangle over the two landings (uncommitted splice): routing fails on 9 Metal2 spacing violations beside the router's first segment; lvs and antenna pass
+lock_phys_final,479dc45,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only routing drc frozen on the final route: routing 6 of 6 and drc 3 of 3 pass; frozen open on Metal1 (tool item); make lock-held-layers: 7 of 7 held masks unchanged
