@@ -146,6 +146,12 @@ def fix_vias(name, entry, components, vias, pins, sizes, dbu, start_vias):
             right = max(b[2] for b in boxes) - tx
             top = max(b[3] for b in boxes) - ty
             patches.append("      NEW Metal2 ( %d %d ) RECT ( %d %d %d %d )" % (tx, ty, left, bottom, right, top))
+            # Wires inside the rectangle join the two landings in the net's topology too, which the extraction
+            # follows; a rectangle alone leaves the restored via an island there.
+            if tx != point[0]:
+                patches.append("      NEW Metal2 ( %d %d ) ( %d * )" % (tx, ty, point[0]))
+            if ty != point[1]:
+                patches.append("      NEW Metal2 ( %d %d ) ( * %d )" % (point[0], ty, point[1]))
     text = "\n".join(lines)
     if patches:
         end = text.rstrip().rfind(";")
