@@ -72,7 +72,7 @@ help:
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
 	@echo "make ci                                what CI runs: the model's unit test, both levels, the grade and the production layout"
-	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's and 1.1's model"
+	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's, 1.1's and 1.4's model"
 	@echo "make signoff                           every level from RTL to sign-off: release 1.1's ECO, the grades, the production layout and its metal-only ECO"
 	@echo "make signoff-grade                     the grades (wmv_asap7_1200) from RTL to sign-off"
 	@echo "make signoff-spares                    the production layout (wmv_ihp_spares) from RTL to sign-off"
