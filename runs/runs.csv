@@ -89,3 +89,5 @@ lock_signoff_try,b45edba,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680860,wh
 lock_signoff_jog,961c42f,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680860,make lock-signoff-level in the work tree with restored vias joined by Metal2 jogs: routing fails (15 Metal2 spacing; 1 minimum width) and drc fails (M2.b 7; M2.a 1); frozen open (tool item); every other check passes; stopped before its scripts
 lock_phys_patch,961c42f,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only routing drc frozen lvs antenna with one Metal2 rectangle over the two landings (uncommitted splice): routing fails on 9 Metal2 spacing violations beside the router's first segment; lvs and antenna pass
 lock_phys_final,479dc45,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only routing drc frozen on the final route: routing 6 of 6 and drc 3 of 3 pass; frozen open on Metal1 (tool item); make lock-held-layers: 7 of 7 held masks unchanged
+release_1_4_partial_first,8c4dfd8,wmv_ihp_spares_eco,signoff,,,,,,,clean checkout: make signoff-spares (SIGNOFF PASS 29 checks; every script passes; final DEF and netlist equal to release 1.3's) then lock-signoff-level; stopped in sign-off after parasitics failed on u_register_port.access_data[0] (restored via joined by a rectangle only)
+lock_phys_topology,98d999d,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only parasitics routing drc lvs frozen antenna on the final route: parasitics 3 of 3; routing 6 of 6; drc 3 of 3; lvs 8 of 8; antenna pass; frozen open on Metal1 (tool item); held masks 7 of 7 unchanged

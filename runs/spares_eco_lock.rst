@@ -11,23 +11,24 @@ and the logs and reports named below lie under ``build/wmv_ihp_spares_eco``.
 Runs
 ----
 
-=====================  =======  ===================================================================================
-Run                    Commit   What it did
-=====================  =======  ===================================================================================
-``lock_stage``         fcf979d  ``make lock-stage`` and ``make lock-layout`` from the production layout's final
-                                database; then ``make check-spares-eco`` and ``make spare-inventory`` on the result
-``lock_held_layers``   fcf979d  ``make lock-held-layers`` and ``lock-held-layers-selftest``; then the script again
-                                on the same two GDS files, for the lines below and for the six routed layers
-``lock_frozen``        fcf979d  ``signoff run --only frozen`` on the final layout of ``lock_stage``
-``lock_endpoints``     fcf979d  ``make lock-endpoints``: the touched endpoints on both layouts, with and without fill
-``lock_signoff_try``   b45edba  whole ``signoff run`` in the work tree with the level's configuration, on an earlier
-                                route of the same mapping, before the access vias were restored (below)
-``lock_signoff_jog``   961c42f  ``make lock-signoff-level`` in the work tree, on the route with restored vias joined
-                                by Metal2 jogs; stopped after sign-off when its DRC failed (below)
-``lock_phys_patch``    961c42f  ``signoff run --only routing,drc,frozen,lvs,antenna`` with a rectangle over the two
-                                landings only (uncommitted splice)
-``lock_phys_final``    479dc45  ``signoff run --only routing,drc,frozen`` on the final route
-=====================  =======  ===================================================================================
+========================  =======  ===================================================================================
+Run                       Commit   What it did
+========================  =======  ===================================================================================
+``lock_stage``            fcf979d  ``make lock-stage`` and ``make lock-layout`` from the production layout's final
+                                   database; then ``make check-spares-eco`` and ``make spare-inventory`` on the result
+``lock_held_layers``      fcf979d  ``make lock-held-layers`` and ``lock-held-layers-selftest``; then the script again
+                                   on the same two GDS files, for the lines below and for the six routed layers
+``lock_frozen``           fcf979d  ``signoff run --only frozen`` on the final layout of ``lock_stage``
+``lock_endpoints``        fcf979d  ``make lock-endpoints``: the touched endpoints on both layouts, with and without fill
+``lock_signoff_try``      b45edba  whole ``signoff run`` in the work tree with the level's configuration, on an earlier
+                                   route of the same mapping, before the access vias were restored (below)
+``lock_signoff_jog``      961c42f  ``make lock-signoff-level`` in the work tree, on the route with restored vias joined
+                                   by Metal2 jogs; stopped after sign-off when its DRC failed (below)
+``lock_phys_patch``       961c42f  ``signoff run --only routing,drc,frozen,lvs,antenna`` with a rectangle over the two
+                                   landings only (uncommitted splice)
+``lock_phys_final``       479dc45  ``signoff run --only routing,drc,frozen`` on the final route
+``lock_phys_topology``    98d999d  ``signoff run --only parasitics,routing,drc,lvs,frozen,antenna`` on the final route
+========================  =======  ===================================================================================
 
 Mapping
 -------
@@ -93,12 +94,18 @@ A restored via sits up to 0.42 um off the router's, so its Metal2 landing has to
 The first join, two short Metal2 wires between the landings, left notches beside the wire: the router's checker
 found 15 Metal2 spacing and 1 minimum-width violations, and the kit's deck 7 of M2.b and 1 of M2.a (run
 ``lock_signoff_jog``). A single Metal2 rectangle over both landings left 9 spacing violations, between it and the
-Via2 at the end of the router's first segment (run ``lock_phys_patch``). The splice now draws one rectangle over
-both landings, that segment and its Via2, and the router's checker and the kit's deck pass (run
-``lock_phys_final``)::
+Via2 at the end of the router's first segment (run ``lock_phys_patch``). The splice then drew one rectangle over
+both landings, that segment and its Via2, and the router's checker and the kit's deck passed (run
+``lock_phys_final``). The first clean-checkout run (``release_1_4_partial``, stopped) then failed sign-off's
+parasitics check on ``u_register_port.access_data[0]``: a rectangle joins the landings in the layout but not in
+the wire's topology, which the extraction follows, so the restored via was an island there. The splice now also
+draws two wires inside the rectangle from the restored via to the router's, which change no shape, and the checks
+pass (run ``lock_phys_topology``)::
 
-    PASS  routing      6 of 6 items passed, 516 s
-    PASS  drc          3 of 3 items passed, 667 s
+    PASS  parasitics   3 of 3 items passed, 92 s
+    PASS  routing      6 of 6 items passed, 268 s
+    PASS  lvs          8 of 8 items passed, 629 s
+    PASS  drc          3 of 3 items passed, 917 s
 
 Masks
 -----
