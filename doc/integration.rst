@@ -642,10 +642,12 @@ without a change there. ``make lock-views`` builds and checks its views, which
 are committed under ``views/wmv_ihp_spares_eco`` and
 ``constraints/integration/wmv_ihp_spares_eco``.
 
-The figures in this section come from the ECO at commit fcf979d (runs
-``lock_stage``, ``lock_held_layers``, ``lock_frozen`` and ``lock_endpoints``)
-and from the first whole sign-off of the level (run ``lock_signoff_try``). The
-release run has not been made yet.
+The figures in this section come from the ECO's runs in the record
+"Configuration lock: metal-only ECO on the production layout" and from run
+``release_1_4_partial``, which built the production layout from the RTL and the
+lock on it in a clean checkout (commit 6697407). The level ends there in
+SIGNOFF OPEN, with the frozen check's reading of Metal1 pending (below), and
+release 1.4 is not yet released.
 
 Masks that change
 ~~~~~~~~~~~~~~~~~
@@ -849,12 +851,13 @@ Timing and views
 * The LEF holds the same lines as the production layout's, antenna areas
   included, in another order. The Liberty views have the same pins and arcs.
 * Sign-off reads +0.272 ns of setup at the slow corner and +0.086 ns of hold at
-  the fast corner without the fill, as for the production layout, and
-  74.09 mW on the workload. These come from run ``lock_signoff_try``, which
-  timed an earlier route of the same mapping.
-* At the endpoints that the change touches, setup with the fill keeps at least
-  0.257 ns and hold at least 0.239 ns. The whole layout's figures with the fill
-  come with the release run.
+  the fast corner without the fill, as for the production layout, +0.448 ns of
+  shift-mode setup (0.781 ns before, now at the LOCK read path) and 74.09 mW on
+  the workload (run ``release_1_4_partial``).
+* With the fill read in as a grounded net, the flow's timing of the whole layout
+  keeps +0.011 ns of setup and +0.052 ns of hold (``make fill-timing``, at least
+  6 ps), and at the endpoints that the change touches setup keeps at least
+  0.257 ns and hold at least 0.239 ns.
 
 
 Known limits

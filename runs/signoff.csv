@@ -95,3 +95,19 @@ wmv_ihp_spares,setup_slack_ns,0.271654
 wmv_ihp_spares,synth_cells,31377
 wmv_ihp_spares,timed_endpoints,24955
 wmv_ihp_spares,wire_length_um,2.98599e+06
+wmv_ihp_spares_eco,bench_checks_per_kcycle,2000
+wmv_ihp_spares_eco,bench_record_to_freeze_cycles,8
+wmv_ihp_spares_eco,bench_tap_to_freeze_cycles,10
+wmv_ihp_spares_eco,cell_area_um2,680863
+wmv_ihp_spares_eco,core_area_um2,967219
+wmv_ihp_spares_eco,die_area_um2,999302
+wmv_ihp_spares_eco,excepted_endpoints,1236
+wmv_ihp_spares_eco,exceptions,7
+wmv_ihp_spares_eco,hold_slack_ns,0.085953
+wmv_ihp_spares_eco,max_delays_ns,5.714
+wmv_ihp_spares_eco,period_ns,5.714
+wmv_ihp_spares_eco,power_mw,74.0925
+wmv_ihp_spares_eco,setup_slack_ns,0.271659
+wmv_ihp_spares_eco,synth_cells,31378
+wmv_ihp_spares_eco,timed_endpoints,24957
+wmv_ihp_spares_eco,wire_length_um,2.98851e+06

@@ -228,7 +228,28 @@ The whole sign-off (``lock_signoff_try``) ran on the earlier route and passed 28
 read +0.272 ns of setup at the slow corner and +0.086 ns of hold at the fast corner, the production layout's
 figures to the last digit, 74.09 mW on the workload and 31,378 synthesized cells. Equivalence of the ECO's netlist
 with the synthesized 1.4 RTL, LVS, DRC with the density rules, the antenna check, the bench on the netlists and
-the mutants all passed. These figures belong to the earlier route, and a whole run on the final route follows.
+the mutants all passed. These figures belong to the earlier route.
+
+On a clean checkout (run ``release_1_4_partial``) ``make signoff-spares`` built the production layout from the
+RTL at commit 8c4dfd8, byte for byte release 1.3's final DEF and netlist, with SIGNOFF PASS and every script. Its
+first ``make lock-signoff-level`` stopped on the parasitics fault above. After the fix, ``make
+lock-signoff-level`` at commit 6697407 in the same checkout ended in SIGNOFF OPEN: 29 checks passed, ``frozen``
+open on the Metal1 tool item, and ``record`` wrote the level's figures. Setup +0.272 ns and hold +0.086 ns as
+before; shift-mode setup +0.448 ns (the LOCK read path, 0.781 ns on the production layout); ports within 198 ps
+(func) and 499 ps (shift) of their mean; clock slew 72.0 ps; drop 0.46%; 74.09 mW; 0 cells added, removed,
+resized or moved and 33 nets rerouted. The bench on the final netlist (sign-off's gatesim) measured the latencies
+again, 10 and 8 cycles. Every script passed::
+
+    === lock-equivalence passed in 64 s
+    === lock-check-place passed in 14 s
+    SCAN FLUSH PASS wmv_ihp_spares_eco: 8 chains in 2.1 s
+    RESET X PASS wmv_ihp_spares_eco placed in 0.2 s
+    fill timing: every slack with fill at or above 0.006 ns
+    PASS drop-in wmv_ihp_spares_eco against wmv_ihp_spares: 1004 pins, 75 constraints
+    held layers: 7 of 7 unchanged
+    PASS eco spare_mapping: 15 used spares connected on every pin as in wmv_ihp_spares_eco_mapping.csv, 687 free
+
+The excerpt is in ``runs/signoff_wmv_ihp_spares_eco.txt``, the figures in ``runs/signoff.csv``.
 
 Checks on the spares and the function
 -------------------------------------
@@ -250,10 +271,11 @@ Failed or unchecked
 
 * Sign-off's frozen check fails Metal1 on the new Via1 (tool item in ``signoff/pending``). While that row stands,
   ``signoff run --release`` cannot pass on the level.
-* The latencies were measured on the 1.4 RTL only. The bench's measurement on the ECO's netlist has not been run.
-* The whole sign-off on the final route, ``--record`` and the release run of ``make signoff`` have not been run.
-* The project scripts on the ECO's layout (equivalence, scan flush, four-state reset, placed-design check, timing
-  correlation, fill timing of the whole layout, drop-in check) are not part of these runs.
-* The spare check's self-test with spoilt mapping tables did not run on this layout in these runs.
+* ``make signoff`` of all seven configurations has not been run on a clean checkout; only the production layout
+  and this level were (run ``release_1_4_partial``), so release 1.4 is not released.
+* The router's access to every free spare's output was not probed; the stage meets a blocked one only when the
+  mapping picks it.
+* The self-tests (spare check with spoilt mappings, 17 of 17; held-mask check on Metal2) ran by hand in the work
+  tree, not in the release run.
 * Sign-off counts 33 rerouted nets where the stage routed 32. The difference was not traced.
 * Floating fill is not modelled, so the figures with fill are grounded bounds.

@@ -34,7 +34,44 @@ place in the chip, and its signed-off timing holds with the metal fill counted.
 
 ![wmv_ihp_spares routed](doc/images/wmv_ihp_spares_route.png)
 
+Release 1.4 adds a configuration lock: register LOCK at 0x0C, which refuses later writes to CONTROL, AREA_MIN,
+AREA_MAX, TOLERANCE, SEED and FREEZE_LIMIT until a `rst_n` reset, and revision 2 in ID (Alfonsino-WMV interface,
+section Configuration lock). Its RTL, model and testbench changes are patches in `eco/lock/` on release 1.1's
+copy, kit-independent. On IHP it is level `wmv_ihp_spares_eco`, a metal-only change to the production layout made
+from 15 of its spare cells: Via1, Metal2, Via2, Metal3, Via3 and Metal4 change, and every cell, the pins, the
+clock tree and the masks from Via4 up and Metal1 down stay as they were (specification, section "Metal-only ECO on
+the IHP production layout (release 1.4)"). The ASAP7 builds still carry revision 1 (interface, section Revision of
+each build).
+
+![wmv_ihp_spares_eco](doc/images/wmv_ihp_spares_eco.png)
+
 ## Status
+
+Release 1.4 is not released yet. The level `wmv_ihp_spares_eco` ends in SIGNOFF OPEN, with one item pending as a
+tool item, and `make signoff` of all seven configurations has not been run on a clean checkout.
+
+* Run `release_1_4_partial`, in a clean checkout beside the locked limits with an empty build folder, ran
+  `make signoff-spares` at commit 8c4dfd8 (34 minutes), which builds the production layout from the RTL, and then,
+  after a fault in the splice was mended, `make lock-signoff-level LEVEL=wmv_ihp_spares` at commit 6697407 in the
+  same checkout (33 minutes; no input of the production layout differs between the two commits). The production
+  layout again ended in SIGNOFF PASS (29 checks) with every project script passing, and its final DEF and netlist
+  are those of release 1.3 byte for byte. The new level passed 29 checks, with `frozen` open, and every project
+  script: equivalence of its netlist to the 1.4 RTL, the placed-design check, the scan flush with the lock
+  register in chain 1, the four-state reset, timing correlation, timing with the fill at 6 ps or more, the drop-in
+  check against the production layout's views, the held-mask comparison, the mapping table and the touched
+  endpoints, the spare check and the inventory (record "Configuration lock: metal-only ECO on the production
+  layout").
+* Sign-off's frozen check fails Metal1 on the 18 new Via1 that reach spare outputs and new pins, whose landings
+  lie inside the cells' Metal1 pins. The check counts a new via as a Metal1 change wherever it lands; merged with the
+  cells, the Metal1 mask is unchanged (`make lock-held-layers` compares every held mask of the two GDS files and
+  finds none changed; its self-test fails on Metal2 as it should). The row stands in `signoff/pending` as a tool
+  item, and while it stands `signoff run --release` cannot pass on the level, so it was not run.
+* The other five configurations were not signed off again in this work, and their RTL and layout inputs did not
+  change. The integration SDC header of every level changed (each corner now names its own reference register,
+  record "Integration SDC: reference registers in the header"), and sign-off's `rebuilt` check passed on all six
+  with the new files.
+
+Release 1.3 stands: its six configurations and the figures below.
 
 Release 1.3 is commit 6e40964. `make signoff` on a clean checkout of it (run `release_1_3`, 172 minutes, empty
 build folder, checkout beside the locked limits) built all six configurations from the RTL: release 1.0's two
@@ -63,21 +100,28 @@ sign-off's SDC helper; on the grade the picks and the final layout are unchanged
 a self-test (`make recover-selftest LEVEL=wmv_asap7_1200`), which forces every swap and must stop at the stage's
 closing setup check; it did (-62.7 ps against the 10 ps floor).
 
-Nothing stands in a pending list. Still open, and outside what is signed off:
+One item stands in the pending list (`signoff/pending`): the frozen check's reading of Metal1 on
+`wmv_ihp_spares_eco`, a tool item (above). Still open, and outside what is signed off:
 
+* The 1.4 patches are not yet on the ASAP7 builds, which carry revision 1; they take them in a later job as an
+  ordinary ECO on their released layouts (interface, section Revision of each build).
+* The lock's read path costs the register file 1.09 ns at `read_data[4]`, whose drivers and spares lie 90 to
+  250 um apart; it keeps 0.294 ns of slow-corner setup with the fill, and the register file is now among the units
+  below one spare's cost (`runs/spares/wmv_ihp_spares_eco_slack.txt`, 7 of 13 units).
+* One spare, `spare_15_mux2`, has an output that the router cannot reach without Metal1, and the mapping leaves it
+  out. Other spares' outputs were not probed; the stage finds such a spare only when the mapping picks it.
 * The production layout's spare flops cost more clock than planned. They are free-running `clk` sinks spread over
   the die, where the lanes' other registers sit behind clock gates, and the tree builder balances each with a chain
   of its own. After the tree, the mean `clk` latency at the slow corner is 1.82 ns against 1.39 ns in a scratch run
   without spares, with 213 more clock buffers, and at sign-off the port registers stay within 198 ps of their mean
   (limit 300 ps, release 1.1 62 ps) and every register within 499 ps in shift (limit 800 ps). The integration SDC
-  carries the later arrival. Clock power is 17.0 mW of the 74.1 mW.
-* The slack listing beside the spare inventory leaves the fill out, which takes about 0.2 ns more at the slow
-  corner.
+  carries the later arrival. Clock power is 17.0 mW of the 74.1 mW. A scratch run with each spare flop behind
+  a spare clock gate of its own group brought skew from 0.67 to 0.30 ns and the port registers' spread back to
+  55 ps, but raised the mean latency by 0.27 ns and added 142 clock buffers (record "Spare flops behind spare clock
+  gates: a trial to the clock tree"), so the next production layout needs another way.
 * At the production layout's 20 worst tap-input hold endpoints the flow reads 0.5 to 3.2 ps below sign-off (mean
   2.0 ps), with the same reference registers as sign-off; the grade reads within 1 ps.
-* The integration SDC's header names the slow corner's reference register for both corners, though its fast-corner
-  figures are those of the fast corner's register (all levels).
-* The self-tests of the spare, drop-in and recovery checks run by hand, not in `make signoff` or CI.
+* The self-tests of the spare, drop-in, held-mask and recovery checks run by hand, not in `make signoff` or CI.
 * The grade's setup rests near the Vt recovery's 10 ps floor in the flow on many paths (+13.6 ps at sign-off).
   A flow change that costs more setup needs that margin set again.
 * Release 1.0 and 1.1 were built with one reference register picked before wires: on ASAP7 that read their tap
@@ -118,38 +162,40 @@ Nothing stands in a pending list. Still open, and outside what is signed off:
 ## Targets and results
 
 Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 6e40964 (run
-`release_1_3`). Release 1.0's, 1.1's and the grade's figures there equal those of run `release_1_2` (commit
-5d1a13d), release 1.0's and 1.1's those of run `release_1_1` (commit 1e92f7d), and release 1.0's those of its own
-release run (`release_1_0`, commit 377b781). The grade's targets differ where the first column gives a third value.
-The production layout has the IHP targets, and its figures with fill come from `signoff run --only slack` on the
-scratch DEF of `make fill-timing` (record "IHP production layout: closure and release 1.3").
+`release_1_3`), and for release 1.4 from run `release_1_4_partial` (commit 6697407; its figures with fill from `make
+fill-timing` in the same run, the flow's own extraction). Release 1.0's, 1.1's and the grade's figures there equal
+those of run `release_1_2` (commit 5d1a13d), release 1.0's and 1.1's those of run `release_1_1` (commit 1e92f7d),
+and release 1.0's those of its own release run (`release_1_0`, commit 377b781). The grade's targets differ where the
+first column gives a third value. The production layout has the IHP targets, and its figures with fill come from
+`signoff run --only slack` on the scratch DEF of `make fill-timing` (record "IHP production layout: closure and
+release 1.3").
 
-| target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | IHP 1.3 production | source |
-|---|---|---|---|---|---|---|---|
-| clk 1.06 GHz / 175 MHz / 1.2 GHz, setup at SS / slow, 5% OCV, 28 / 170 / 28 ps uncertainty | +50.7 ps | +36.2 ps | +13.6 ps | +0.203 ns | +0.318 ns | +0.272 ns | sign-off slack |
-| hold at the fast corner, 8 / 50 / 8 ps uncertainty | +7.1 ps | +7.1 ps | +7.4 ps | +0.053 ns | +0.096 ns | +0.086 ns | sign-off slack |
-| shift mode 100 / 25 / 100 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +96.6 ps, +7.4 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | +0.781 ns, +0.086 ns | sign-off slack |
-| func port registers within 47 / 300 / 41.6 ps of the mean clock arrival | 14 ps | 14 ps | 15.9 ps | 61 ps | 62 ps | 198 ps | sign-off clocks |
-| shift port registers (all) within 500 / 800 / 500 ps | 22 ps | 22 ps | 17.5 ps | 268 ps | 272 ps | 499 ps | sign-off clocks |
-| clock-pin slew at typical, 60 / 150 / 60 ps | 36.6 ps | 36.5 ps | 40.5 ps | 64.7 ps | 64.7 ps | 72.0 ps | sign-off clocks |
-| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | 10 | 10 | bench on RTL and netlists |
-| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | bench on RTL and netlists |
-| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | bench workload |
-| static IR drop 3% / 2% / 3% per rail | 2.29% | 2.26% | 2.25% | 0.35% | 0.34% | 0.46% | sign-off ir |
-| outline at most 6,620 / 1,000,000 / 6,680 um2 | 6,614.8 um2 | 6,614.8 um2 | 6,677.1 um2 | 999,302 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
-| SLVT at most 35% of the cells (ASAP7) | 1,471 (5.3%) | 1,471 (5.3%) | 276 (1.0%) | n/a | n/a | n/a | placed-design check, final DEF |
-| placed cells (taps and fill aside) | 27,846 | 27,893 | 27,939 | 39,331 | 39,942 | 41,500 (702 spares) | placement, ECO report |
-| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | clean | clean | sign-off |
-| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 / 43,000 | 21,482 | 21,457 | 21,660 | 30,905 | 30,842 | 30,842 | sign-off size |
-| power on the workload | 14.7 mW | 14.5 mW | 16.1 mW | 70.7 mW | 70.5 mW | 74.1 mW | sign-off power (typical corner) |
-| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | sign-off coverage |
-| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | n/a | 910, 299, 0, 0 | n/a | sign-off frozen |
-| ECO: nets rerouted | n/a | 1,255 | n/a | n/a | 2,565 | n/a | sign-off frozen |
-| utilization at the floorplan, function and with spares (IHP production) | n/a | n/a | n/a | 58.1% | 58.1% | 58.2%, 59.4% | floorplan report, spare insertion |
-| setup and hold with the GDS fill read in (IHP) | n/a | n/a | n/a | +0.018 ns, +0.023 ns | +0.086 ns, +0.066 ns | +0.065 ns, +0.047 ns | sign-off slack on the fill DEF |
-| spare cells, groups, worst distance to a group at most 150 um | n/a | n/a | n/a | n/a | n/a | 702 in 50, 143.6 um | spare check, every stage |
-| drop-in: LEF pins and integration SDC budgets equal to IHP 1.1's | n/a | n/a | n/a | n/a | n/a | 1,004 pins, 75 constraints | drop-in check |
+| target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | IHP 1.3 production | IHP 1.4 lock (metal-only) | source |
+|---|---|---|---|---|---|---|---|---|
+| clk 1.06 GHz / 175 MHz / 1.2 GHz, setup at SS / slow, 5% OCV, 28 / 170 / 28 ps uncertainty | +50.7 ps | +36.2 ps | +13.6 ps | +0.203 ns | +0.318 ns | +0.272 ns | +0.272 ns | sign-off slack |
+| hold at the fast corner, 8 / 50 / 8 ps uncertainty | +7.1 ps | +7.1 ps | +7.4 ps | +0.053 ns | +0.096 ns | +0.086 ns | +0.086 ns | sign-off slack |
+| shift mode 100 / 25 / 100 MHz, setup and hold | +237 ps, +7.1 ps | +111 ps, +7.1 ps | +96.6 ps, +7.4 ps | +0.775 ns, +0.053 ns | +0.746 ns, +0.096 ns | +0.781 ns, +0.086 ns | +0.448 ns, +0.086 ns | sign-off slack |
+| func port registers within 47 / 300 / 41.6 ps of the mean clock arrival | 14 ps | 14 ps | 15.9 ps | 61 ps | 62 ps | 198 ps | 198 ps | sign-off clocks |
+| shift port registers (all) within 500 / 800 / 500 ps | 22 ps | 22 ps | 17.5 ps | 268 ps | 272 ps | 499 ps | 499 ps | sign-off clocks |
+| clock-pin slew at typical, 60 / 150 / 60 ps | 36.6 ps | 36.5 ps | 40.5 ps | 64.7 ps | 64.7 ps | 72.0 ps | 72.0 ps | sign-off clocks |
+| tap input to freeze, at most 18 cycles, equal across lanes | 10 | 10 | 10 | 10 | 10 | 10 | 10 | bench on RTL and netlists |
+| record input to freeze, at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 | bench on RTL and netlists |
+| checks per 1000 cycles, at least 1896 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | bench workload |
+| static IR drop 3% / 2% / 3% per rail | 2.29% | 2.26% | 2.25% | 0.35% | 0.34% | 0.46% | 0.46% | sign-off ir |
+| outline at most 6,620 / 1,000,000 / 6,680 um2 | 6,614.8 um2 | 6,614.8 um2 | 6,677.1 um2 | 999,302 um2 | 999,302 um2 | 999,302 um2 | 999,302 um2 | sign-off goals |
+| SLVT at most 35% of the cells (ASAP7) | 1,471 (5.3%) | 1,471 (5.3%) | 276 (1.0%) | n/a | n/a | n/a | n/a | placed-design check, final DEF |
+| placed cells (taps and fill aside) | 27,846 | 27,893 | 27,939 | 39,331 | 39,942 | 41,500 (702 spares) | 41,500 (15 spares used) | placement, ECO report |
+| DRC (IHP with density), LVS, antennas, router | clean | clean | clean | clean | clean | clean | clean | sign-off |
+| cells synthesized (buffers and ties aside), planned 43,000 / 60,000 / 43,000 | 21,482 | 21,457 | 21,660 | 30,905 | 30,842 | 30,842 | 30,875 | sign-off size |
+| power on the workload | 14.7 mW | 14.5 mW | 16.1 mW | 70.7 mW | 70.5 mW | 74.1 mW | 74.1 mW | sign-off power (typical corner) |
+| coverage, lines and branches | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.1% | 99.7%, 99.2% | sign-off coverage |
+| mutants, all and control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| ECO: cells added, removed, resized, moved | n/a | 251, 204, 0, 0 | n/a | n/a | 910, 299, 0, 0 | n/a | 0, 0, 0, 0 | sign-off frozen |
+| ECO: nets rerouted | n/a | 1,255 | n/a | n/a | 2,565 | n/a | 33 (Via1 to Metal4 only) | sign-off frozen |
+| utilization at the floorplan, function and with spares (IHP production) | n/a | n/a | n/a | 58.1% | 58.1% | 58.2%, 59.4% | n/a | floorplan report, spare insertion |
+| setup and hold with the GDS fill read in (IHP) | n/a | n/a | n/a | +0.018 ns, +0.023 ns | +0.086 ns, +0.066 ns | +0.065 ns, +0.047 ns | +0.011 ns, +0.052 ns (flow) | sign-off slack on the fill DEF |
+| spare cells, groups, worst distance to a group at most 150 um | n/a | n/a | n/a | n/a | n/a | 702 in 50, 143.6 um | 702 in 50, 143.6 um | spare check, every stage |
+| drop-in: LEF pins and integration SDC budgets equal to IHP 1.1's | n/a | n/a | n/a | n/a | n/a | 1,004 pins, 75 constraints | 1,004 pins, 75 constraints (against 1.3) | drop-in check |
 
 Release 1.1's ECO targets are goals in its sign-off configurations, set before the run: no released cell moved or
 resized, cells added at most 300 / 1,100, removed at most 251 / 365, nets rerouted at most 1,400 / 3,700. The IHP
@@ -163,20 +209,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit test on release 1.0's and 1.1's model and its selftest on broken copies, sign-off's lock,
-design, bench, coverage and mutants checks for both levels, the lock, design and bench checks of both ECO levels,
-of the grade and of the production layout on the patched copy of the sources, and for both levels, the grade and
-the production layout synthesis, the layout flow through global placement (with the spare cells), the floorplan
-and scan check of the placed design, the equivalence proof of the globally placed netlist against the RTL, and
-sign-off's early checks on the placed DEF. On a clean clone of commit b03fc58 (`.ci/run` with an empty HOME) it
-passed 28 steps of 28 in 15 minutes on this machine, with the four levels side by side on three threads each.
+It runs the model's unit test on release 1.0's, 1.1's and 1.4's model and its selftest on broken copies, sign-off's
+lock, design, bench, coverage and mutants checks for both levels and for release 1.4's copy, the lock, design and
+bench checks of both ECO levels, of the grade and of the production layout on the patched copy of the sources, and
+for both levels, the grade and the production layout synthesis, the layout flow through global placement (with the
+spare cells), the floorplan and scan check of the placed design, the equivalence proof of the globally placed
+netlist against the RTL, and sign-off's early checks on the placed DEF; release 1.4's copy is synthesized too. On a
+clean clone of commit 444b12b (`.ci/run` with an empty HOME) it passed 30 steps of 30 in 16 minutes on this
+machine, with the five levels side by side on three threads each.
 
 | command | what it does |
 |---|---|
 | `make synth LEVEL=wmv_asap7` | synthesis into `build/LEVEL/synth` |
 | `make place LEVEL=..` | floorplan, scan swap, global placement, the spare groups where the level has them, scan stitching, register cloning, detailed placement |
 | `make layout LEVEL=..` | the above, then clock tree, routing, fill, the ECO stage, the grade's Vt recovery (`make recover`) and the GDS, into `build/LEVEL/final` |
-| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level, and for the grade and the production layout side by side, the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0, the grade and the production layout also the timing correlation) |
+| `make signoff` | both layouts side by side, then both ECOs, then for release 1.0 and 1.1 of each level, for the grade and the production layout side by side, and for release 1.4's metal-only ECO, the hand-off views and their checks, `signoff run --record`, the equivalence proof of the final netlist and the project's own checks (release 1.0, the grade and the production layout also the timing correlation) |
 | `make views LEVEL=..`, `make views-check` | the hand-off views (GDS, netlists, LEF, Liberty and SPEF at both corners, integration SDC, pin order) and their checks |
 | `make unit-picture`, `make timing-correlation` | the placement picture by unit; the flow's endpoint slack beside sign-off's, from a sign-off run of the same final DEF |
 | `make check-place`, `make check-final`, `make scan-flush`, `make reset-x` | the project's checks of the placed and the final design, the scan flush and the four-state reset simulation |
@@ -192,6 +239,9 @@ passed 28 steps of 28 in 15 minutes on this machine, with the four levels side b
 | `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
 | `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
 | `make eco-check-place`, `make eco-timing-correlation`, `make eco-check-selftest` | the placed-design check and the timing correlation on the ECO's final layout, and both on spoilt inputs |
+| `make lock-layout LEVEL=wmv_ihp_spares` | release 1.4: the patched copy (`lock-src`), the mapping of the lock onto spares, the route of the changed nets with the rest held, the splice, the final views and GDS, into `build/wmv_ihp_spares_eco` |
+| `make lock-signoff-level LEVEL=wmv_ihp_spares` | release 1.4's layout, its views, `signoff run --record` and its scripts (`lock-scripts`: equivalence, placed design, scan flush, four-state reset, correlation, fill timing, drop-in, held masks, mapping table, touched endpoints; spare check and inventory) |
+| `make lock-held-layers`, `make lock-held-layers-selftest`, `make lock-picture` | the held masks of the ECO's GDS against the production layout's, the check on a changed mask, and the ECO's picture |
 | `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net; on the production layout it fails below 6 ps with fill |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
@@ -214,7 +264,7 @@ runs the testbench.
 | `flow/` | the layout flow: stage scripts and each level's and the grade's setup, floorplan, grid, clock and ECO settings, and the pin order |
 | `checks/` | the project's own checks: placed design and floorplan targets, spare cells, drop-in, scan flush, four-state reset, the model's unit test |
 | `signoff/`, `designs/` | the sign-off configuration of each level, of its ECO, of the grade and of the production layout, and the specification's locked limits |
-| `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO |
+| `eco/` | release 1.1: the patches to the RTL, model and testbench, and the make rules of the ECO; `eco/lock/` and `eco/lock*.mk`: release 1.4's patches and the rules of its metal-only ECO |
 | `views/`, `constraints/integration/` | the generated LEF and Liberty views and the integration SDC of each level, of the grade and of the production layout, as `make views` writes them, and of each ECO level (`LEVEL_eco`), as `make eco-views` writes them |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts, register clone tables and the spare inventory |
 | `doc/` | specification, interface, design review and integration notes |
