@@ -76,7 +76,14 @@ workload = "test=workload"
 # The lock is made in metal and vias alone on the final layout of wmv_ihp_spares, built by the same make from the
 # committed files. Every cell, fill included, keeps its master and place, and the layers below hold the cells'
 # pins and rails, the power grid, and Via4 and Metal5 above the change's route.
+# The check holds each via with the layers it joins, so a held Metal1 holds Via1 too, while a connection to a spare's
+# open output or to a spare input that leaves its tie needs a Via1 of its own. The nets below are those whose Via1
+# the change adds or takes away; every such via's Metal1 landing lies inside a cell's Metal1 pin, so the Metal1 mask
+# is unchanged. make lock-held-layers compares the held masks of the two GDS files by XOR and must find them equal.
+# No cell is listed.
 [frozen]
 start = "build/wmv_ihp_spares/final/wmv.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["eco_lock_*", "_00354_", "u_clk_reset_sync.stage_second", "spare_05_low"]
+reason = "Nets whose Via1 the metal-only change adds or removes inside a cell's Metal1 pin (spare outputs, spare inputs taken off their tie, the nets that now reach them); the Metal1 mask is unchanged, as the held-mask XOR of the GDS shows."
