@@ -687,10 +687,12 @@ unchanged, its metal fill included (``make lock-held-layers``). The changes lie
 in one area at the south edge, from x = 698 to 929 um and from y = 5 to 325 um,
 and the counts above include the metal fill drawn again around them.
 
-Sign-off's frozen check counts a new Via1 as a change to Metal1 even where its
-pad lies inside a cell's Metal1 pin, and so it fails Metal1 on the 18 new Via1
-of the change. The mask comparison above shows Metal1 unchanged. The item
-stands in sign-off's pending list as a tool item.
+Sign-off's frozen check holds each via with both layers that it joins, so a
+held Metal1 holds Via1 too. The change adds 17 Via1 and removes one, each inside
+a cell's Metal1 pin: a spare's output, a spare input taken off its tie, or the
+pin of a net that now reaches a spare. The level's sign-off configuration lists
+these nets (no cell) as the check's exceptions, with that reason, and the mask
+comparison above shows Metal1 unchanged.
 
 Lock and software sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1453,10 +1453,12 @@ carry the cells' pins and rails and the power grid.
      - Held. They carry the power grid.
      - Mask unchanged.
    * - Metal1 as sign-off's frozen check reads it
-     - The check counts every new Via1 as a Metal1 change, wherever its pad
-       lies.
-     - Fails on 18 new Via1, each inside its cell's pin. Listed in sign-off's
-       pending list as a tool item.
+     - The check holds each via with both layers it joins, so every Via1 added
+       or removed counts as a Metal1 change, wherever its pad lies.
+     - 17 Via1 added and one removed, each inside its cell's pin. Their nets
+       (``eco_lock_*``, ``_00354_``, ``u_clk_reset_sync.stage_second`` and the
+       tie net ``spare_05_low``; no cell) are the check's exceptions in the
+       level's configuration, with the reason; the check then passes.
 
 The results come from the ECO run at commit fcf979d (runs ``lock_stage``,
 ``lock_held_layers`` and ``lock_frozen``). We compare each held mask of the

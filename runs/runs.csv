@@ -92,3 +92,4 @@ lock_phys_final,479dc45,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only rout
 release_1_4_partial_first,8c4dfd8,wmv_ihp_spares_eco,signoff,,,,,,,clean checkout: make signoff-spares (SIGNOFF PASS 29 checks; every script passes; final DEF and netlist equal to release 1.3's) then lock-signoff-level; stopped in sign-off after parasitics failed on u_register_port.access_data[0] (restored via joined by a rectangle only)
 lock_phys_topology,98d999d,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only parasitics routing drc lvs frozen antenna on the final route: parasitics 3 of 3; routing 6 of 6; drc 3 of 3; lvs 8 of 8; antenna pass; frozen open on Metal1 (tool item); held masks 7 of 7 unchanged
 release_1_4_partial,6697407,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,clean checkout: make signoff-spares at 8c4dfd8 (SIGNOFF PASS 29; final DEF and netlist equal to release 1.3's; every script passes) then make lock-signoff-level at 6697407: SIGNOFF OPEN (29 passed; frozen open on the Metal1 tool item); shift setup 0.448 ns; 0 cells added removed resized moved; 33 nets rerouted; every lock script and the spare check and inventory pass
+lock_frozen_except,3186eb0,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only frozen on run release_1_4_partial's final layout with frozen.except: the 17 nets of new Via1 alone leave one change (spare_05_low Via1 gone); with that tie net added PASS 14 of 14 items (18 changes allowed); 0 cells added removed resized moved; 33 nets rerouted
