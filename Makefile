@@ -62,6 +62,7 @@ NETLIST = $(SYNTH_DIR)/wmv.v
 -include eco/lock_picture.mk
 -include checks/drop_in.mk
 -include checks/spares.mk
+-include checks/selftests.mk
 
 .PHONY: help synth synth-all equivalence signoff-function early ci ci-level signoff signoff-level versions
 .PHONY: ci-place ci-layout-check signoff-layout signoff-scripts clone-tables signoff-grade signoff-spares
@@ -78,6 +79,7 @@ help:
 	@echo "make signoff-spares                    the production layout (wmv_ihp_spares) from RTL to sign-off"
 	@echo "make lock-signoff-level LEVEL=wmv_ihp_spares   release 1.4: the lock as a metal-only ECO, to sign-off"
 	@echo "make eco-layout LEVEL=..               release 1.1: the ECO on release 1.0's final layout"
+	@echo "make selftests                         after make signoff: every check's self-test on spoilt inputs"
 
 # SYNTHESIS
 # Synthesis is redone when the content of its inputs changes, not their dates (write_stamp of the layout flow).

@@ -242,6 +242,7 @@ machine, with the five levels side by side on three threads each.
 | `make lock-layout LEVEL=wmv_ihp_spares` | release 1.4: the patched copy (`lock-src`), the mapping of the lock onto spares, the route of the changed nets with the rest held, the splice, the final views and GDS, into `build/wmv_ihp_spares_eco` |
 | `make lock-signoff-level LEVEL=wmv_ihp_spares` | release 1.4's layout, its views, `signoff run --record` and its scripts (`lock-scripts`: equivalence, placed design, scan flush, four-state reset, correlation, fill timing, drop-in, held masks, mapping table, touched endpoints; spare check and inventory) |
 | `make lock-held-layers`, `make lock-held-layers-selftest`, `make lock-picture` | the held masks of the ECO's GDS against the production layout's, the check on a changed mask, and the ECO's picture |
+| `make selftests` | after `make signoff`, in the same checkout: the self-test of every project check on the levels that it built (placed design, scan flush, four-state reset, ECO checks, views, Vt recovery, spares, drop-in, held masks, model test), each on inputs spoilt in the way that it guards against; fails if any passes them or cannot run |
 | `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net; on the production layout it fails below 6 ps with fill |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
