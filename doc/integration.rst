@@ -644,10 +644,10 @@ are committed under ``views/wmv_ihp_spares_eco`` and
 
 The figures in this section come from the ECO's runs in the record
 "Configuration lock: metal-only ECO on the production layout" and from run
-``release_1_4_partial``, which built the production layout from the RTL and the
-lock on it in a clean checkout (commit 6697407). The level ends there in
-SIGNOFF OPEN, with the frozen check's reading of Metal1 pending (below), and
-release 1.4 is not yet released.
+``release_1_4``, which built all seven configurations from the RTL in a clean
+checkout of commit 3186eb0 (``make signoff``). The level ended there in
+SIGNOFF PASS, and ``signoff run --release`` passed on it in the same checkout:
+release 1.4 is released at that commit.
 
 Masks that change
 ~~~~~~~~~~~~~~~~~
@@ -855,7 +855,7 @@ Timing and views
 * Sign-off reads +0.272 ns of setup at the slow corner and +0.086 ns of hold at
   the fast corner without the fill, as for the production layout, +0.448 ns of
   shift-mode setup (0.781 ns before, now at the LOCK read path) and 74.09 mW on
-  the workload (run ``release_1_4_partial``).
+  the workload (runs ``release_1_4_partial`` and ``release_1_4``, the same figures).
 * With the fill read in as a grounded net, the flow's timing of the whole layout
   keeps +0.011 ns of setup and +0.052 ns of hold (``make fill-timing``, at least
   6 ps), and at the endpoints that the change touches setup keeps at least

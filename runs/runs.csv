@@ -93,3 +93,12 @@ release_1_4_partial_first,8c4dfd8,wmv_ihp_spares_eco,signoff,,,,,,,clean checkou
 lock_phys_topology,98d999d,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only parasitics routing drc lvs frozen antenna on the final route: parasitics 3 of 3; routing 6 of 6; drc 3 of 3; lvs 8 of 8; antenna pass; frozen open on Metal1 (tool item); held masks 7 of 7 unchanged
 release_1_4_partial,6697407,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,clean checkout: make signoff-spares at 8c4dfd8 (SIGNOFF PASS 29; final DEF and netlist equal to release 1.3's; every script passes) then make lock-signoff-level at 6697407: SIGNOFF OPEN (29 passed; frozen open on the Metal1 tool item); shift setup 0.448 ns; 0 cells added removed resized moved; 33 nets rerouted; every lock script and the spare check and inventory pass
 lock_frozen_except,3186eb0,wmv_ihp_spares_eco,signoff,,,,,,,signoff run --only frozen on run release_1_4_partial's final layout with frozen.except: the 17 nets of new Via1 alone leave one change (spare_05_low Via1 gone); with that tie net added PASS 14 of 14 items (18 changes allowed); 0 cells added removed resized moved; 33 nets rerouted
+release_1_4,3186eb0,wmv_asap7,signoff,0.0507,0,0.0071,,0,,make signoff on a clean checkout (222 min; seven configurations; make status 0): SIGNOFF PASS (28 checks with lock); recorded figures unchanged
+release_1_4,3186eb0,wmv_asap7_eco,signoff,0.0362,0,0.0071,,0,,SIGNOFF PASS (29 checks with lock); recorded figures unchanged
+release_1_4,3186eb0,wmv_ihp,signoff,0.2026,0,0.0529,,0,,SIGNOFF PASS (29 checks with lock); recorded figures unchanged
+release_1_4,3186eb0,wmv_ihp_eco,signoff,0.3177,0,0.0956,,0,,SIGNOFF PASS (30 checks with lock); recorded figures unchanged
+release_1_4,3186eb0,wmv_asap7_1200,signoff,0.0136,0,0.0074,,0,4219,SIGNOFF PASS (28 checks with lock and rebuilt views); recorded figures unchanged
+release_1_4,3186eb0,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (29 checks with lock and rebuilt views); final DEF and netlist equal to release_1_4_partial's (release 1.3's); every project script passes
+release_1_4,3186eb0,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (30 checks with lock; frozen 14 of 14 with 18 Via1 changes under frozen.except; 0 cells added removed resized moved; 33 nets rerouted); shift setup 0.448 ns; fill timing +0.011/+0.052 ns; every lock script and the spare check and inventory pass
+release_1_4_release,3186eb0,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,signoff run --release in the release_1_4 checkout: SIGNOFF PASS (31 checks; record 18 of 18; 9 min)
+release_1_4_selftests,fb0dc17,all,selftests,,,,,,,make selftests (rule of fb0dc17 read into the release_1_4 checkout at 3186eb0): 17 of 17 self-tests pass in 19 min (placed design x4; scan flush x2; reset x2; ECO checks x2; views; Vt recovery; spares on wmv_ihp_spares and wmv_ihp_spares_eco; drop-in; held masks; model test)

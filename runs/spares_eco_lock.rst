@@ -30,6 +30,8 @@ Run                       Commit   What it did
 ``lock_phys_topology``    98d999d  ``signoff run --only parasitics,routing,drc,lvs,frozen,antenna`` on the final route
 ``lock_frozen_except``    3186eb0  ``signoff run --only frozen`` on run ``release_1_4_partial``'s final layout, with the
                                    nets of the changed Via1 as the check's exceptions
+``release_1_4``           3186eb0  ``make signoff`` on a clean checkout with an empty build folder, then
+                                   ``signoff run --release`` on the level and ``make selftests`` in the same checkout
 ========================  =======  ===================================================================================
 
 Mapping
@@ -261,6 +263,16 @@ again, 10 and 8 cycles. Every script passed::
     held layers: 7 of 7 unchanged
     PASS eco spare_mapping: 15 used spares connected on every pin as in wmv_ihp_spares_eco_mapping.csv, 687 free
 
+Release run (``release_1_4``): ``make signoff`` on a clean checkout of commit 3186eb0 with an empty build folder
+(222 minutes) built all seven configurations from the RTL. All seven ended in SIGNOFF PASS, the new level with 30
+checks, ``frozen`` among them with the except list of that commit (18 changes allowed, none listed in vain), and
+the make ended with status 0, so every script of every level passed, the lock's scripts above among them with the
+same lines and figures. ``--record`` wrote the level's figures unchanged, and ``signoff run --release`` then passed
+on the level in the same checkout (31 checks, ``record`` 18 of 18 items; 9 minutes). ``make selftests`` (the rule
+of commit fb0dc17, read into that checkout's make) ran after it there: 17 self-tests of 17 passed in 19 minutes,
+among them the spare check on the new level with its six spoilt mapping tables and the held-mask check on
+Metal2.
+
 The excerpt is in ``runs/signoff_wmv_ihp_spares_eco.txt``, the figures in ``runs/signoff.csv``.
 
 Checks on the spares and the function
@@ -281,13 +293,12 @@ Checks on the spares and the function
 Failed or unchecked
 -------------------
 
-* Sign-off's frozen check fails Metal1 on the new Via1 (tool item in ``signoff/pending``). While that row stands,
-  ``signoff run --release`` cannot pass on the level.
-* ``make signoff`` of all seven configurations has not been run on a clean checkout; only the production layout
-  and this level were (run ``release_1_4_partial``), so release 1.4 is not released.
+* Sign-off's frozen check holds Via1 with Metal1; the 18 Via1 changes pass only through the except list of their
+  nets, and Metal1's being unchanged rests on the project's held-mask comparison of the GDS files.
 * The router's access to every free spare's output was not probed; the stage meets a blocked one only when the
   mapping picks it.
-* The self-tests (spare check with spoilt mappings, 17 of 17; held-mask check on Metal2) ran by hand in the work
-  tree, not in the release run.
-* Sign-off counts 33 rerouted nets where the stage routed 32. The difference was not traced.
+* The self-tests are not part of ``make signoff`` or CI; ``make selftests`` ran them once after the release run.
+* Sign-off counts 33 rerouted nets where the stage routed 32: the 33rd is ``scan_spare_05_flop``, the spare flop's
+  scan net, which the change renames ``u_register_file.lock`` (the lock's output, one of the 32); its old name no
+  longer exists in the ECO's DEF, and its wiring there is the renamed net's.
 * Floating fill is not modelled, so the figures with fill are grounded bounds.

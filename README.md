@@ -47,31 +47,37 @@ each build).
 
 ## Status
 
-Release 1.4 is not released yet. The level `wmv_ihp_spares_eco` ends in SIGNOFF OPEN, with one item pending as a
-tool item, and `make signoff` of all seven configurations has not been run on a clean checkout.
+Release 1.4 is commit 3186eb0. `make signoff` on a clean checkout of it (run `release_1_4`, 222 minutes, empty
+build folder, checkout beside the locked limits) built all seven configurations from the RTL: release 1.0's two
+layouts, release 1.1's ECO on each, the 1.2 GHz grade, the IHP production layout and release 1.4's metal-only ECO
+on it. All seven ended in SIGNOFF PASS with the lock included (`wmv_asap7` 28 checks, `wmv_asap7_eco` 29,
+`wmv_ihp` 29, `wmv_ihp_eco` 30, `wmv_asap7_1200` 28, `wmv_ihp_spares` 29, `wmv_ihp_spares_eco` 30), and every
+project script passed (the make ended with status 0). `signoff run --release` then passed on `wmv_ihp_spares_eco`
+in the same checkout (31 checks, its recorded figures compared; `runs/signoff_wmv_ihp_spares_eco.txt`).
 
-* Run `release_1_4_partial`, in a clean checkout beside the locked limits with an empty build folder, ran
-  `make signoff-spares` at commit 8c4dfd8 (34 minutes), which builds the production layout from the RTL, and then,
-  after a fault in the splice was mended, `make lock-signoff-level LEVEL=wmv_ihp_spares` at commit 6697407 in the
-  same checkout (33 minutes; no input of the production layout differs between the two commits). The production
-  layout again ended in SIGNOFF PASS (29 checks) with every project script passing, and its final DEF and netlist
-  are those of release 1.3 byte for byte. The new level passed 29 checks, with `frozen` open, and every project
-  script: equivalence of its netlist to the 1.4 RTL, the placed-design check, the scan flush with the lock
-  register in chain 1, the four-state reset, timing correlation, timing with the fill at 6 ps or more, the drop-in
-  check against the production layout's views, the held-mask comparison, the mapping table and the touched
-  endpoints, the spare check and the inventory (record "Configuration lock: metal-only ECO on the production
-  layout").
-* Sign-off's frozen check fails Metal1 on the 18 new Via1 that reach spare outputs and new pins, whose landings
-  lie inside the cells' Metal1 pins. The check counts a new via as a Metal1 change wherever it lands; merged with the
-  cells, the Metal1 mask is unchanged (`make lock-held-layers` compares every held mask of the two GDS files and
-  finds none changed; its self-test fails on Metal2 as it should). The row stands in `signoff/pending` as a tool
-  item, and while it stands `signoff run --release` cannot pass on the level, so it was not run.
-* The other five configurations were not signed off again in this work, and their RTL and layout inputs did not
-  change. The integration SDC header of every level changed (each corner now names its own reference register,
-  record "Integration SDC: reference registers in the header"), and sign-off's `rebuilt` check passed on all six
-  with the new files.
-
-Release 1.3 stands: its six configurations and the figures below.
+* The new level changes Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every cell keeps its master and place (cells
+  added, removed, resized and moved 0; sign-off `frozen`), and the pins, the outline, the clock tree, the base
+  layers, Metal1, Via4, Metal5 and the top metals are held; 33 nets are rerouted. The lock is made from 15 of the
+  702 spares (`runs/spares/wmv_ihp_spares_eco_mapping.csv`, inventory `runs/spares/wmv_ihp_spares_eco.csv`).
+* Sign-off's frozen check holds each via with both layers that it joins, so a held Metal1 holds Via1 too, while
+  the change needs 17 new Via1 (on spare outputs and the pins that now reach them) and loses one (a spare input
+  taken off its tie). Each lies inside a cell's Metal1 pin. The level's configuration lists their nets as the
+  check's exceptions with that reason (no cell is listed), and `make lock-held-layers` compares the held masks of
+  the two GDS files and finds Metal1 and the six other held masks unchanged (its self-test fails on Metal2).
+* In the same run every project script passed on the new level: equivalence of its netlist to the 1.4 RTL, the
+  placed-design check, the scan flush with the lock register in chain 1, the four-state reset, timing correlation,
+  timing with the metal fill (+0.011 ns setup, +0.052 ns hold in the flow's extraction, floor 6 ps), the drop-in
+  check against the production layout's views (1,004 pins, 75 constraints), the held masks, the mapping table,
+  the touched endpoints (worst with fill: setup 0.257 ns, hold 0.239 ns), the spare check and the inventory
+  (record "Configuration lock: metal-only ECO on the production layout").
+* The six released configurations again passed with their recorded figures unchanged (no line of
+  `runs/signoff.csv` changed), and their final DEFs and netlists are byte for byte those of the work tree's
+  earlier builds of the same sources. The production layout's final DEF and netlist are release 1.3's.
+* `make selftests` (the rule of commit fb0dc17, read into that checkout's make) then ran 17 self-tests of 17 on
+  that checkout's levels in 19 minutes, and each passed: the placed-design check on four levels, the scan flush on
+  two, the four-state reset on two, the ECO checks on both release 1.1 levels, the views check, the Vt recovery,
+  the spare check on the production layout and on the new level (with spoilt mapping tables), the drop-in check,
+  the held-mask check and the model's unit test, each failing on its spoilt inputs as it must.
 
 Release 1.3 is commit 6e40964. `make signoff` on a clean checkout of it (run `release_1_3`, 172 minutes, empty
 build folder, checkout beside the locked limits) built all six configurations from the RTL: release 1.0's two
@@ -100,8 +106,10 @@ sign-off's SDC helper; on the grade the picks and the final layout are unchanged
 a self-test (`make recover-selftest LEVEL=wmv_asap7_1200`), which forces every swap and must stop at the stage's
 closing setup check; it did (-62.7 ps against the 10 ps floor).
 
-One item stands in the pending list (`signoff/pending`): the frozen check's reading of Metal1 on
-`wmv_ihp_spares_eco`, a tool item (above). Still open, and outside what is signed off:
+Nothing stands in the pending list. Still open, and outside what is signed off:
+
+* Sign-off's frozen check passes Metal1 on `wmv_ihp_spares_eco` only with its nets of changed Via1 listed as
+  exceptions; that the Metal1 mask is unchanged rests on the project's own GDS comparison (`make lock-held-layers`).
 
 * The 1.4 patches are not yet on the ASAP7 builds, which carry revision 1; they take them in a later job as an
   ordinary ECO on their released layouts (interface, section Revision of each build).
@@ -121,7 +129,8 @@ One item stands in the pending list (`signoff/pending`): the frozen check's read
   gates: a trial to the clock tree"), so the next production layout needs another way.
 * At the production layout's 20 worst tap-input hold endpoints the flow reads 0.5 to 3.2 ps below sign-off (mean
   2.0 ps), with the same reference registers as sign-off; the grade reads within 1 ps.
-* The self-tests of the spare, drop-in, held-mask and recovery checks run by hand, not in `make signoff` or CI.
+* The self-tests are not part of `make signoff` or CI; `make selftests` runs them after a whole run, and it ran
+  once, in run `release_1_4`'s checkout (above).
 * The grade's setup rests near the Vt recovery's 10 ps floor in the flow on many paths (+13.6 ps at sign-off).
   A flow change that costs more setup needs that margin set again.
 * Release 1.0 and 1.1 were built with one reference register picked before wires: on ASAP7 that read their tap
@@ -162,13 +171,14 @@ One item stands in the pending list (`signoff/pending`): the frozen check's read
 ## Targets and results
 
 Figures come from the whole sign-off runs of `make signoff` on a clean checkout of commit 6e40964 (run
-`release_1_3`), and for release 1.4 from run `release_1_4_partial` (commit 6697407; its figures with fill from `make
-fill-timing` in the same run, the flow's own extraction). Release 1.0's, 1.1's and the grade's figures there equal
-those of run `release_1_2` (commit 5d1a13d), release 1.0's and 1.1's those of run `release_1_1` (commit 1e92f7d),
-and release 1.0's those of its own release run (`release_1_0`, commit 377b781). The grade's targets differ where the
-first column gives a third value. The production layout has the IHP targets, and its figures with fill come from
-`signoff run --only slack` on the scratch DEF of `make fill-timing` (record "IHP production layout: closure and
-release 1.3").
+`release_1_3`), and for release 1.4 from run `release_1_4` (commit 3186eb0; its figures with fill from `make
+fill-timing` in the same run, the flow's own extraction; run `release_1_4_partial` at commit 6697407 gave the same
+figures). Release 1.0's, 1.1's and the grade's figures in run `release_1_3` equal those of run `release_1_2`
+(commit 5d1a13d), release 1.0's and 1.1's those of run `release_1_1` (commit 1e92f7d), and release 1.0's those of
+its own release run (`release_1_0`, commit 377b781); in run `release_1_4` all six earlier configurations gave their
+recorded figures again. The grade's targets differ where the first column gives a third value. The production
+layout has the IHP targets, and its figures with fill come from `signoff run --only slack` on the scratch DEF of
+`make fill-timing` (record "IHP production layout: closure and release 1.3").
 
 | target (ASAP7 / IHP / grade) | ASAP7 1.0 | ASAP7 1.1 | ASAP7 1.2 GHz grade | IHP 1.0 | IHP 1.1 | IHP 1.3 production | IHP 1.4 lock (metal-only) | source |
 |---|---|---|---|---|---|---|---|---|
