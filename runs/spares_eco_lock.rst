@@ -83,6 +83,17 @@ keeps as it is, routes the changed nets on Metal2 to Metal4, and writes only the
     ECO: 41892 nets held as special wiring
     ECO: router violations 0
 
+The 32 nets, from ``eco/changed_nets.txt`` of the stage (the same list in runs ``release_1_4_partial`` and
+``release_1_4``): the 15 new nets ``eco_lock_command``, ``eco_lock_middle_n``, ``eco_lock_n``, ``eco_lock_next``,
+``eco_lock_next_n``, ``eco_lock_outer_n``, ``eco_lock_read0``, ``eco_lock_read4``, ``eco_lock_read5``,
+``eco_lock_select``, ``eco_lock_set``, ``eco_lock_set_n``, ``eco_lock_strobe_n``, ``eco_lock_write`` and
+``eco_lock_write_n``; the lock's output ``u_register_file.lock`` (the spare flop's renamed Q net); the tie nets of
+the three groups used, ``spare_05_low``, ``spare_06_low`` and ``spare_15_low``; the register port's
+``access_write``, ``access_address[2]``, ``access_address[3]`` and ``access_data[0]``; the reset
+``u_clk_reset_sync.stage_second``; and ``_00050_``, ``_00069_``, ``_00070_``, ``_00094_``, ``_00276_``,
+``_00354_``, ``_00380_`` and ``net2091``, existing address-decode and read-data nets of the register file that
+now reach a spare's input (mapping table above). Sign-off's ``nets_rerouted`` counts 33 (below).
+
 The route added 3,956 um of wire (Metal2 797 um, Metal3 2,122 um, Metal4 1,036 um) and no wire on Metal1 or
 Metal5. The antenna check found no violation, in the scratch session and again on the spliced database, so no
 spare diode was used.
