@@ -225,8 +225,9 @@ bench checks of both ECO levels, of the grade and of the production layout on th
 for both levels, the grade and the production layout synthesis, the layout flow through global placement (with the
 spare cells), the floorplan and scan check of the placed design, the equivalence proof of the globally placed
 netlist against the RTL, and sign-off's early checks on the placed DEF; release 1.4's copy is synthesized too. On a
-clean clone of commit 444b12b (`.ci/run` with an empty HOME) it passed 30 steps of 30 in 16 minutes on this
-machine, with the five levels side by side on three threads each.
+clean clone of commit fb0dc17 (`.ci/run` with an empty HOME and the system's PATH alone) it passed 30 steps of 30
+in 15 minutes on this machine, with the five levels side by side on three threads each; later commits change
+documents and records only.
 
 | command | what it does |
 |---|---|
