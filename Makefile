@@ -72,6 +72,7 @@ help:
 	@echo "make equivalence LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
 	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
+	@echo "make log-check-selftest                the placement gate's self-test on spoilt logs"
 	@echo "make ci                                what CI runs: the model's unit test, both levels, the grade and the production layout"
 	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's, 1.1's and 1.4's model"
 	@echo "make signoff                           every level from RTL to sign-off: release 1.1's ECO, the grades, the production layout and its metal-only ECO"
@@ -190,7 +191,7 @@ ci:
 	$(MAKE) --no-print-directory eco-src || status=1; \
 	$(MAKE) --no-print-directory lock-src || status=1; \
 	mkdir -p build/model_test; passed=0; failed=0; \
-	for step in model-test model-test-selftest; do \
+	for step in model-test model-test-selftest log-check-selftest; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
 	done; \
 	echo "$$passed $$failed" > build/model_test/ci.count; \

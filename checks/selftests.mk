@@ -6,7 +6,7 @@
 # if any of them fails or cannot run. It changes no stage's database: each self-test writes into a folder of its own.
 # A line is TARGET:LEVEL.
 SELFTESTS := \
-  model-test-selftest:wmv_asap7 \
+  model-test-selftest:wmv_asap7 log-check-selftest:wmv_asap7 \
   check-selftest:wmv_asap7 check-selftest:wmv_ihp check-selftest:wmv_asap7_1200 check-selftest:wmv_ihp_spares \
   scan-flush-selftest:wmv_asap7 scan-flush-selftest:wmv_ihp_spares \
   reset-x-selftest:wmv_asap7 reset-x-selftest:wmv_ihp \

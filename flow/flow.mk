@@ -210,6 +210,12 @@ timing-correlation: $(FINAL_DIR)/wmv.gds
 	$(PYTHON) flow/scripts/correlate.py --level $(LEVEL) --flow $(LEVEL_DIR)/correlation/flow_slack.tsv \
 	  --signoff $(SIGNOFF_TIMING) --def $(FINAL_DIR)/wmv.def --out $(REPORT_DIR)/timing_correlation.txt
 
+# The gate after global placement must fail on each warning of the setup check that it reads, in the singular and
+# the plural, and pass a log without them (flow/scripts/log_check_selftest.sh).
+.PHONY: log-check-selftest
+log-check-selftest:
+	flow/scripts/log_check_selftest.sh flow/scripts/log_check.sh $(LEVEL_DIR)/log_check_selftest
+
 # The floorplan check in CI reads the floorplan and the globally placed design with its chains.
 check-floorplan: $(PLACE_DIR)/gp.odb
 	CHECK_STAGE=floorplan DEF_FILE=$(PLACE_DIR)/floorplan.def $(VIEWER) checks/placed_design.tcl > $(LOG_DIR)/check_floorplan.log 2>&1 \

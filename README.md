@@ -129,8 +129,9 @@ Nothing stands in the pending list. Still open, and outside what is signed off:
   gates: a trial to the clock tree"), so the next production layout needs another way.
 * At the production layout's 20 worst tap-input hold endpoints the flow reads 0.5 to 3.2 ps below sign-off (mean
   2.0 ps), with the same reference registers as sign-off; the grade reads within 1 ps.
-* The self-tests are not part of `make signoff` or CI; `make selftests` runs them after a whole run, and it ran
-  once, in run `release_1_4`'s checkout (above).
+* The self-tests are not part of `make signoff`, and CI runs only the model's and the placement gate's; `make
+  selftests` runs them all after a whole run, and it ran once, in run `release_1_4`'s checkout (above), before
+  the placement gate's self-test was added.
 * The grade's setup rests near the Vt recovery's 10 ps floor in the flow on many paths (+13.6 ps at sign-off).
   A flow change that costs more setup needs that margin set again.
 * Release 1.0 and 1.1 were built with one reference register picked before wires: on ASAP7 that read their tap
@@ -247,13 +248,14 @@ documents and records only.
 | `make recover-selftest LEVEL=wmv_asap7_1200` | the Vt recovery stage with every swap forced, which must stop at its closing check |
 | `make port-reference LEVEL=..` | a final layout's port paths timed with the budgets' reference register as the flow picked it before wires and as sign-off picks it at each corner |
 | `make model-test`, `make model-test-selftest` | the model's unit test on release 1.0's and 1.1's model, and on broken copies |
+| `make log-check-selftest` | the gate after global placement on short logs, each with one warning of the timer's setup check (unconstrained endpoint, unclocked register pin, combinational loop, generated clock without a source, singular and plural) or a constraint that matches nothing, which it must fail, and on a clean log, which it must pass |
 | `make eco-layout LEVEL=..` | release 1.1: the patched copy, its synthesis, the ECO stage on release 1.0's final database, the final views and GDS, into `build/LEVEL_eco` |
 | `make eco-views`, `make eco-equivalence`, `make eco-picture` | the ECO's hand-off views and their checks, the proof of its final netlist against the patched RTL, its picture over release 1.0 |
 | `make eco-check-place`, `make eco-timing-correlation`, `make eco-check-selftest` | the placed-design check and the timing correlation on the ECO's final layout, and both on spoilt inputs |
 | `make lock-layout LEVEL=wmv_ihp_spares` | release 1.4: the patched copy (`lock-src`), the mapping of the lock onto spares, the route of the changed nets with the rest held, the splice, the final views and GDS, into `build/wmv_ihp_spares_eco` |
 | `make lock-signoff-level LEVEL=wmv_ihp_spares` | release 1.4's layout, its views, `signoff run --record` and its scripts (`lock-scripts`: equivalence, placed design, scan flush, four-state reset, correlation, fill timing, drop-in, held masks, mapping table, touched endpoints; spare check and inventory) |
 | `make lock-held-layers`, `make lock-held-layers-selftest`, `make lock-picture` | the held masks of the ECO's GDS against the production layout's, the check on a changed mask, and the ECO's picture |
-| `make selftests` | after `make signoff`, in the same checkout: the self-test of every project check on the levels that it built (placed design, scan flush, four-state reset, ECO checks, views, Vt recovery, spares, drop-in, held masks, model test), each on inputs spoilt in the way that it guards against; fails if any passes them or cannot run |
+| `make selftests` | after `make signoff`, in the same checkout: the self-test of every project check on the levels that it built (placed design, scan flush, four-state reset, ECO checks, views, Vt recovery, spares, drop-in, held masks, model test, placement gate), each on inputs spoilt in the way that it guards against; fails if any passes them or cannot run |
 | `make fill-timing LEVEL=wmv_ihp [FINAL_DIR=..]` | the IHP timing without and with the GDS metal fill read in as a grounded net; on the production layout it fails below 6 ps with fill |
 
 Each flow stage keeps its database in `build/LEVEL/` and is redone only when the content of its inputs changes.
