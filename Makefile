@@ -71,7 +71,7 @@ help:
 	@echo "make synth LEVEL=wmv_asap7|wmv_ihp    synthesis into $(SYNTH_DIR)"
 	@echo "make equivalence LEVEL=.. [EQ_NETLIST=..]   netlist against the RTL"
 	@echo "make signoff-function LEVEL=..         sign-off lock, design, bench and mutants"
-	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF"
+	@echo "make early LEVEL=.. [EARLY_DEF=..]     sign-off early checks on the placed DEF (or a netlist)"
 	@echo "make log-check-selftest                the placement gate's self-test on spoilt logs"
 	@echo "make ci                                what CI runs: the model's unit test, both levels, the grade and the production layout"
 	@echo "make model-test [model-test-selftest]  the model's unit test on release 1.0's, 1.1's and 1.4's model"
@@ -125,7 +125,7 @@ FUNCTION_CHECKS ?= $(if $(FUNCTION_CHECKS_$(LEVEL)),$(FUNCTION_CHECKS_$(LEVEL)),
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff_function/$(LEVEL)
 
-# Constraints and taps on a placed DEF, in every mode and corner.
+# Constraints and taps on a placed DEF, in every mode and corner; on a netlist, constraints without taps.
 EARLY_DEF ?= $(LEVEL_DIR)/place/gp.def
 
 early:
@@ -153,16 +153,19 @@ CI_STEPS_RELEASED := signoff-function eco-signoff-function ci-place ci-layout-ch
 CI_STEPS_wmv_asap7_1200 := signoff-function ci-place ci-layout-check equivalence early
 CI_STEPS_wmv_ihp_spares := signoff-function ci-place ci-layout-check equivalence early
 # The metal-only ECO needs the production layout's final database, which CI does not build: its RTL is
-# synthesized and signed off for function.
-CI_STEPS_wmv_ihp_spares_eco := signoff-function
+# synthesized and signed off for function, sign-off's early check reads the synthesized netlist, and equivalence
+# proves that netlist equal to the patched RTL.
+CI_STEPS_wmv_ihp_spares_eco := signoff-function early equivalence
+CI_EARLY_INPUT_wmv_ihp_spares_eco = $(SYNTH_DIR)/wmv.v
+CI_EQ_NETLIST_wmv_ihp_spares_eco = $(SYNTH_DIR)/wmv.v
 CI_STEPS = $(or $(CI_STEPS_$(LEVEL)),$(CI_STEPS_RELEASED))
 
 ci-level:
 	passed=0; failed=0; \
 	for step in synth $(CI_STEPS); do \
 	  case $$step in \
-	    equivalence) words="EQ_NETLIST=$(CI_PLACED_NETLIST)" ;; \
-	    early) words="EARLY_DEF=$(CI_PLACED_DEF)" ;; \
+	    equivalence) words="EQ_NETLIST=$(or $(CI_EQ_NETLIST_$(LEVEL)),$(CI_PLACED_NETLIST))" ;; \
+	    early) words="EARLY_DEF=$(or $(CI_EARLY_INPUT_$(LEVEL)),$(CI_PLACED_DEF))" ;; \
 	    *) words= ;; \
 	  esac; \
 	  echo "=== $(LEVEL) $$step"; \

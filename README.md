@@ -225,7 +225,8 @@ lock, design, bench, coverage and mutants checks for both levels and for release
 bench checks of both ECO levels, of the grade and of the production layout on the patched copy of the sources, and
 for both levels, the grade and the production layout synthesis, the layout flow through global placement (with the
 spare cells), the floorplan and scan check of the placed design, the equivalence proof of the globally placed
-netlist against the RTL, and sign-off's early checks on the placed DEF; release 1.4's copy is synthesized too. On a
+netlist against the RTL, and sign-off's early checks on the placed DEF; release 1.4's copy is synthesized, and
+sign-off's early checks and the equivalence proof against its RTL run on that synthesized netlist. On a
 clean clone of commit fb0dc17 (`.ci/run` with an empty HOME and the system's PATH alone) it passed 30 steps of 30
 in 15 minutes on this machine, with the five levels side by side on three threads each; later commits change
 documents and records only.
