@@ -291,6 +291,12 @@ signoff-spares:
 versions:
 	@$(tool_versions)
 
-# The committed copies of the register cloning tables, which the placement stage writes.
+# The committed copies of the register cloning tables, which the placement stage writes, each placed on the thread
+# count that its layout is built on in make signoff.
 clone-tables:
-	for level in $(LEVELS) $(GRADES) $(SPARES); do $(MAKE) place LEVEL=$$level; cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv; done
+	for level in $(LEVELS) $(SPARES); do \
+	  $(MAKE) place LEVEL=$$level THREADS=$(LAYOUT_THREADS) && cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv || exit 1; \
+	done
+	for level in $(GRADES); do \
+	  $(MAKE) place LEVEL=$$level THREADS=$(GRADE_THREADS) && cp build/$$level/reports/clone_table.csv runs/clones/$$level.csv || exit 1; \
+	done
