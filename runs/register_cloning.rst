@@ -9,19 +9,33 @@ the register and each copy drive one group. A group whose loads sat behind an od
 inverter of its own, and the old buffer and inverter tree is removed. Synchronizer stages are never cloned. The
 scan chains are stitched again afterwards. The placement stage (``flow/scripts/detail_place.tcl``) then writes the
 table of every cloned register with its leaf fanout, its worst slack before cloning and after the repair that
-follows. The tables in ``runs/clones/`` are generated: ``make clone-tables`` rebuilds the placement of both levels
-and copies them from ``build/LEVEL/reports``. The copies are from commit 005e890.
+follows. The tables in ``runs/clones/`` are generated: ``make clone-tables`` rebuilds the placement of every level
+on the thread count that ``make signoff`` builds its layout on, and copies them from ``build/LEVEL/reports``. The
+copies of ``wmv_asap7`` and ``wmv_ihp`` are from commit 005e890, the grade's from commit 874f239, and the production
+layout's from run ``clone_table_spares`` (commit 2736649, whose placement inputs are release 1.4's), which rebuilt
+that level from the RTL to its final layout. In that run the other three tables came out byte for byte as
+committed, and the production layout's final views (LEF and Liberty at both corners) as committed for release 1.3.
 
-============  ==========  ==========  ===================================  ===================
-Level         Registers   Copies      Kinds                                Worst slack (ns)
-============  ==========  ==========  ===================================  ===================
-wmv_asap7     111         119         held slot vertices (79), fold-check  -0.016 before,
-                                      edges, lane filter weights and       +0.032 after
-                                      pixel positions
-wmv_ihp       138         146         held slot vertices (75), fold-check  +0.276 before,
-                                      edges (44), record vertices, lane    +0.516 after
-                                      pixel positions and filter weights
-============  ==========  ==========  ===================================  ===================
+==============  ==========  ==========  ===================================  ===================
+Level           Registers   Copies      Kinds                                Worst slack (ns)
+==============  ==========  ==========  ===================================  ===================
+wmv_asap7       111         119         held slot vertices (79), fold-check  -0.016 before,
+                                        edges, lane filter weights and       +0.032 after
+                                        pixel positions
+wmv_asap7_1200  77          87          held slot vertices (60), lane        -0.002 before,
+                                        filter weights and pixel positions,  +0.030 after
+                                        fold-check edges, record vertices
+wmv_ihp         138         146         held slot vertices (75), fold-check  +0.276 before,
+                                        edges (44), record vertices, lane    +0.516 after
+                                        pixel positions and filter weights
+wmv_ihp_spares  127         133         held slot vertices (80), fold-check  -0.147 before,
+                                        edges (33), lane filter weights and  +0.383 after
+                                        pixel positions, record vertices
+==============  ==========  ==========  ===================================  ===================
+
+The production layout's worst slack before cloning is below zero where release 1.0's IHP layout's is not: at
+``u_record_intake.slot_vertex[50]`` (15 leaf loads) it reads -0.147 ns before cloning and +0.908 ns after, with one
+copy. The stage's placed timing is read after the spare groups are inserted.
 
 Choice on sign-off timing
 -------------------------

@@ -102,3 +102,5 @@ release_1_4,3186eb0,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PAS
 release_1_4,3186eb0,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,SIGNOFF PASS (30 checks with lock; frozen 14 of 14 with 18 Via1 changes under frozen.except; 0 cells added removed resized moved; 33 nets rerouted); shift setup 0.448 ns; fill timing +0.011/+0.052 ns; every lock script and the spare check and inventory pass
 release_1_4_release,3186eb0,wmv_ihp_spares_eco,signoff,0.2717,0,0.0860,,0,680863,signoff run --release in the release_1_4 checkout: SIGNOFF PASS (31 checks; record 18 of 18; 9 min)
 release_1_4_selftests,fb0dc17,all,selftests,,,,,,,make selftests (rule of fb0dc17 read into the release_1_4 checkout at 3186eb0): 17 of 17 self-tests pass in 19 min (placed design x4; scan flush x2; reset x2; ECO checks x2; views; Vt recovery; spares on wmv_ihp_spares and wmv_ihp_spares_eco; drop-in; held masks; model test)
+clone_table_spares,2736649,wmv_ihp_spares,signoff,0.2717,0,0.0860,,0,680863,make signoff-spares in the work tree with an empty build folder: the production layout rebuilt from the RTL; SIGNOFF PASS (29 checks with lock and rebuilt views); recorded figures unchanged; final LEF and Liberty views byte-equal to release 1.3's; spare inventory byte-equal; clone table 127 registers 133 copies (-0.147 ns before; +0.383 ns after)
+ci_1ae951f,1ae951f,all,ci,,,,,,,.ci/run on a clean clone with an empty HOME and the system PATH: 33 passed 0 failed in 15 min; placement gate passes on wmv_asap7 wmv_ihp wmv_asap7_1200 wmv_ihp_spares; wmv_ihp_spares_eco early 50 s and equivalence 12 s (level 776 s; wmv_asap7 939 s)

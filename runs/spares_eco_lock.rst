@@ -308,7 +308,8 @@ Failed or unchecked
   nets, and Metal1's being unchanged rests on the project's held-mask comparison of the GDS files.
 * The router's access to every free spare's output was not probed; the stage meets a blocked one only when the
   mapping picks it.
-* The self-tests are not part of ``make signoff`` or CI; ``make selftests`` ran them once after the release run.
+* The self-tests are not part of ``make signoff``, and CI runs only the model's and the placement gate's; ``make
+  selftests`` ran them once after the release run.
 * Sign-off counts 33 rerouted nets where the stage routed 32: the 33rd is ``scan_spare_05_flop``, the spare flop's
   scan net, which the change renames ``u_register_file.lock`` (the lock's output, one of the 32); its old name no
   longer exists in the ECO's DEF, and its wiring there is the renamed net's.

@@ -79,6 +79,16 @@ in the same checkout (31 checks, its recorded figures compared; `runs/signoff_wm
   the spare check on the production layout and on the new level (with spoilt mapping tables), the drop-in check,
   the held-mask check and the model's unit test, each failing on its spoilt inputs as it must.
 
+Later commits change no layout. The gate after global placement now fails on every warning of the timer's setup
+check that the stage asks for, in the singular and the plural (commit 243cd35; `make log-check-selftest`, which
+CI runs); CI runs sign-off's early check and the equivalence proof on release 1.4's synthesized netlist (commit
+655b36b); and the production layout's clone table is committed (commit 1ae951f). For that table, run
+`clone_table_spares` (commit 2736649, `make signoff-spares` in the work tree with an empty build folder) rebuilt
+the production layout from the RTL and signed it off again: SIGNOFF PASS with 29 checks and its recorded figures
+unchanged, its final LEF and Liberty views and its spare inventory byte for byte release 1.3's, and every project
+script passing. Its cloning stage took 127 registers with 133 copies, worst placed slack -0.147 ns before and
++0.383 ns after (record "Register cloning", `runs/clones/wmv_ihp_spares.csv`).
+
 Release 1.3 is commit 6e40964. `make signoff` on a clean checkout of it (run `release_1_3`, 172 minutes, empty
 build folder, checkout beside the locked limits) built all six configurations from the RTL: release 1.0's two
 layouts, release 1.1's ECO on each, the 1.2 GHz grade and the IHP production layout. For each it built and checked
@@ -220,16 +230,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit test on release 1.0's, 1.1's and 1.4's model and its selftest on broken copies, sign-off's
-lock, design, bench, coverage and mutants checks for both levels and for release 1.4's copy, the lock, design and
-bench checks of both ECO levels, of the grade and of the production layout on the patched copy of the sources, and
-for both levels, the grade and the production layout synthesis, the layout flow through global placement (with the
-spare cells), the floorplan and scan check of the placed design, the equivalence proof of the globally placed
-netlist against the RTL, and sign-off's early checks on the placed DEF; release 1.4's copy is synthesized, and
-sign-off's early checks and the equivalence proof against its RTL run on that synthesized netlist. On a
-clean clone of commit fb0dc17 (`.ci/run` with an empty HOME and the system's PATH alone) it passed 30 steps of 30
-in 15 minutes on this machine, with the five levels side by side on three threads each; later commits change
-documents and records only.
+It runs the model's unit test on release 1.0's, 1.1's and 1.4's model and its selftest on broken copies, the
+placement gate's self-test, sign-off's lock, design, bench, coverage and mutants checks for both levels and for
+release 1.4's copy, the lock, design and bench checks of both ECO levels, of the grade and of the production layout
+on the patched copy of the sources, and for both levels, the grade and the production layout synthesis, the layout
+flow through global placement (with the spare cells; the stage fails on any unconstrained endpoint, unclocked
+register pin, combinational loop, generated clock without a source or constraint that matches nothing), the
+floorplan and scan check of the placed design, the equivalence proof of the globally placed netlist against the
+RTL, and sign-off's early checks on the placed DEF. Release 1.4's copy is synthesized, and sign-off's early checks
+and the equivalence proof against its RTL run on that synthesized netlist. On a clean clone of commit 1ae951f
+(`.ci/run` with an empty HOME and the system's PATH alone) it passed 33 steps of 33 in 15 minutes on this machine,
+with the five levels side by side on three threads each; the new placement gate passed on all four placed levels,
+and release 1.4's early check and proof took 50 s and 12 s of its level's 13 minutes (the longest level,
+`wmv_asap7`, took 16). Later commits change documents and records only.
 
 | command | what it does |
 |---|---|
