@@ -110,7 +110,9 @@ needs no allowance beyond balancing the engine's registers to the block's
 ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released at any
 time, in any order, because each is synchronized inside the block. Both clocks
 must run while either reset is low. Each pin must stay low for at least the
-minimum length, alone or together with the other.
+minimum length, alone or together with the other. Either clock may stop while
+both resets are high. An access in progress then waits and completes when the
+clock runs again.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +190,10 @@ Safety outputs
 * ``freeze`` rises when the faults of one frame reach the programmed limit (reset
   value 1), and stays high until software clears it through the COMMAND register
   or ``rst_n`` is asserted.
-* A faulty beat at the tap reaches both outputs 10 ``clk`` cycles after the edge
-  that samples it (9.4 ns on ASAP7, 57.1 ns on IHP). A faulty record takes 8
-  cycles (7.5 ns and 45.7 ns).
+* A faulty beat at the tap changes both outputs at the tenth ``clk`` edge,
+  counting the edge that samples it as the first, 9 cycles after it (8.5 ns on
+  ASAP7, 51.4 ns on IHP). A faulty record changes them at the eighth, 7 cycles
+  after it (6.6 ns and 40.0 ns).
 
 Both outputs are low from the third ``clk`` edge after ``rst_n`` falls until a
 fault is found after the reset.
@@ -395,9 +398,10 @@ clock, and ``cfg_clk`` and the shift clocks keep their periods.
    * - Port registers from the mean clock arrival
      - 47 ps
      - 41.6 ps
-   * - Tap and record to ``freeze`` and ``fault``
-     - 9.4 ns, 7.5 ns
-     - 8.3 ns, 6.7 ns
+   * - Tap and record to ``freeze`` and ``fault``, from the edge that samples
+       the input
+     - 8.5 ns, 6.6 ns
+     - 7.5 ns, 5.8 ns
    * - Minimum reset length, functional clocks
      - 19.8 ns
      - 19.3 ns

@@ -63,7 +63,7 @@ is 2.
      - in
      - 16
      - clk
-     - Tile index
+     - Tile index, unsigned
    * - ``tap_valid``
      - in
      - 1
@@ -284,6 +284,9 @@ pixel faults).
 * An event counts into the bank of its own tag.
 * A frame-start record event first clears the bank of its tag, then counts into
   it, and makes its tag the current one.
+* A frame-start record event clears the bank of its tag before the events of its
+  edge are counted, so lane events of that tag at the same edge count into the
+  new frame.
 * A record fault adds one to the record faults and the frame faults. A lane event
   adds one pixel check, and a pixel fault adds one to the pixel faults and the
   frame faults as well.
@@ -362,9 +365,10 @@ specified.
 
 An access runs as follows. C0 is the ``cfg_clk`` edge at which the port is idle
 and samples ``reg_req`` high, and Cr is the edge at which it asserts ``reg_ack``.
-The edge counts hold at the functional periods of either kit. Which of two
-counts applies depends on the phase between the clocks and on how a
-synchronizer's first flop resolves.
+W is the third or fourth ``clk`` edge after C0 at any ratio of the clocks. The
+``cfg_clk`` counts of Cr and of the return to idle hold at the functional periods
+of either kit. Which of two counts applies depends on the phase between the
+clocks and on how a synchronizer's first flop resolves.
 
 .. list-table::
    :header-rows: 1

@@ -389,8 +389,11 @@ to the measured one. That is about 21,500 cells after synthesis and about 27,700
 in the routed layout, with scan flops, repair buffers and the clock tree (run
 record Routed layouts against sign-off, section Final layouts).
 
-The design has 4,786 registers. Layout adds register clones, 26 on ASAP7 and 5
-on IHP. The outlines were set from the synthesized area (section Floorplan).
+The design has 4,786 registers. Layout adds register clones: 119 copies of 111
+registers on ASAP7 (``wmv_asap7``), 87 of 77 on the 1.2 GHz grade, 146 of 138 on
+IHP (``wmv_ihp``) and 133 of 127 on the IHP production layout, as the committed
+clone tables give them (run record Register cloning). The outlines were set from
+the synthesized area (section Floorplan).
 
 From the freeze on, the RTL is changed only for a reason found in a report, a
 review or a failing test.
@@ -760,14 +763,16 @@ leaves no room for an extra stage. We expect these groups.
 * The record input registers, which feed the edge subtractors and the CRC.
 
 After the first global placement a scripted stage reads placed timing. It clones
-each register whose output net has a negative worst slack and either a fanout
-above 16 or loads spread over more than a quarter of the die width (planned
-thresholds). Each clone takes the loads of one cluster, normally one lane column,
-and is placed at the centre of those loads. A clone copies its register's input,
-so function and latency do not change and equivalence checking maps it to the
-RTL register. Clones are scan flops, and the chains are stitched after cloning.
-The stage writes a table of each cloned register with its fanout and its worst
-slack before and after, which is kept with the run records.
+each register with at least 12 leaf loads, counted through buffers and inverters,
+whose loads span a box of over 25 um (ASAP7) or 250 um (IHP) in half perimeter,
+and whose worst path is within 5% (ASAP7) or 12% (IHP) of the period. The loads
+are grouped by place, one group for each 32 loads and at most four. The register
+keeps the group nearest to it, and each clone takes another and is placed two
+thirds of the way from the register to that group's centre. A clone copies its
+register's input, so function and latency do not change and equivalence checking
+maps it to the RTL register. Clones are scan flops, and the chains are stitched
+after cloning. The stage writes a table of each cloned register with its fanout
+and its worst slack before and after, which is kept with the run records.
 
 
 ASAP7 1.2 GHz grade
