@@ -763,16 +763,17 @@ leaves no room for an extra stage. We expect these groups.
 * The record input registers, which feed the edge subtractors and the CRC.
 
 After the first global placement a scripted stage reads placed timing. It clones
-each register with at least 12 leaf loads, counted through buffers and inverters,
-whose loads span a box of over 25 um (ASAP7) or 250 um (IHP) in half perimeter,
-and whose worst path is within 5% (ASAP7) or 12% (IHP) of the period. The loads
-are grouped by place, one group for each 32 loads and at most four. The register
-keeps the group nearest to it, and each clone takes another and is placed two
-thirds of the way from the register to that group's centre. A clone copies its
-register's input, so function and latency do not change and equivalence checking
-maps it to the RTL register. Clones are scan flops, and the chains are stitched
-after cloning. The stage writes a table of each cloned register with its fanout
-and its worst slack before and after, which is kept with the run records.
+each register with at least 12 leaf loads, counted through buffers and
+inverters, whose loads span a box of over 25 um (ASAP7) or 250 um (IHP) in half
+perimeter, and whose worst path is within 5% (ASAP7) or 12% (IHP) of the period.
+The loads are grouped by place, one group for each 32 loads, at least two and at
+most four. The register keeps the group nearest to it, and each clone takes
+another and is placed two thirds of the way from the register to that group's
+centre. A clone copies its register's input, so function and latency do not
+change and equivalence checking maps it to the RTL register. Clones are scan
+flops, and the chains are stitched after cloning. The stage writes a table of
+each cloned register with its fanout and its worst slack before and after, which
+is kept with the run records.
 
 
 ASAP7 1.2 GHz grade

@@ -3,18 +3,18 @@ Register cloning
 
 The cloning stage of the layout flow (``flow/scripts/clone.tcl``) reads placed timing after global placement and
 clones each register with at least 12 leaf loads, whose loads span a box of over 25 um (ASAP7) or 250 um (IHP) in
-half perimeter, and whose worst path is within 5% (ASAP7) or 12% (IHP) of the period. Leaf loads are counted
-through buffers and inverters. The loads are grouped by place, one group for each 32 loads and at most four, and
-the register and each copy drive one group. A group whose loads sat behind an odd number of inverters gets an
-inverter of its own, and the old buffer and inverter tree is removed. Synchronizer stages are never cloned. The
-scan chains are stitched again afterwards. The placement stage (``flow/scripts/detail_place.tcl``) then writes the
-table of every cloned register with its leaf fanout, its worst slack before cloning and after the repair that
-follows. The tables in ``runs/clones/`` are generated: ``make clone-tables`` rebuilds the placement of every level
-on the thread count that ``make signoff`` builds its layout on, and copies them from ``build/LEVEL/reports``. The
-copies of ``wmv_asap7`` and ``wmv_ihp`` are from commit 005e890, the grade's from commit 874f239, and the production
-layout's from run ``clone_table_spares`` (commit 2736649, whose placement inputs are release 1.4's), which rebuilt
-that level from the RTL to its final layout. In that run the other three tables came out byte for byte as
-committed, and the production layout's final views (LEF and Liberty at both corners) as committed for release 1.3.
+half perimeter, and whose worst path is within 5% (ASAP7) or 12% (IHP) of the period. Leaf loads are counted through
+buffers and inverters. The loads are grouped by place, one group for each 32 loads, at least two and at most four,
+and the register and each copy drive one group. A group whose loads sat behind an odd number of inverters gets an
+inverter of its own, and the old buffer and inverter tree is removed. Synchronizer stages are never cloned. The scan
+chains are stitched again afterwards. The placement stage (``flow/scripts/detail_place.tcl``) then writes the table
+of every cloned register with its leaf fanout, its worst slack before cloning and after the repair that follows. The
+tables in ``runs/clones/`` are generated: ``make clone-tables`` rebuilds the placement of every level on the thread
+count that ``make signoff`` builds its layout on, and copies them from ``build/LEVEL/reports``. The copies of
+``wmv_asap7`` and ``wmv_ihp`` are from commit 005e890, the grade's from commit 874f239, and the production layout's
+from run ``clone_table_spares`` (commit 2736649, whose placement inputs are release 1.4's), which rebuilt that level
+from the RTL to its final layout. In that run the other three tables came out byte for byte as committed, and the
+production layout's final views (LEF and Liberty at both corners) as committed for release 1.3.
 
 ==============  ==========  ==========  ===================================  ===================
 Level           Registers   Copies      Kinds                                Worst slack (ns)
